@@ -174,7 +174,13 @@ switch $role {
         }
       } $command]
     }
+    # The model is written without the SDC's driving cells (flow/scripts/views.tcl): time the
+    # block the same way.
+    rename set_driving_cell held_set_driving_cell
+    proc set_driving_cell {args} {}
     read_sdc $root/flow/sdc/recife_sme_func.sdc
+    rename set_driving_cell {}
+    rename held_set_driving_cell set_driving_cell
     foreach command {set_input_delay set_output_delay} {
       rename $command {}
       rename held_$command $command

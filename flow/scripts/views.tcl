@@ -94,9 +94,15 @@ switch $step {
     read_corner_libraries $corner
     read_db $odb
 
-    # functional constraints with the tree built
+    # Functional constraints with the tree built, read without set_driving_cell: the model's arcs
+    # start at the block's ports, and a driving cell at the clock port would count its delay into
+    # every arc, which the chip's own tree already counts.
     set ::clock_tree_built 1
+    rename set_driving_cell held_set_driving_cell
+    proc set_driving_cell {args} {}
     read_sdc $root/flow/sdc/recife_sme_func.sdc
+    rename set_driving_cell {}
+    rename held_set_driving_cell set_driving_cell
 
     # Clear the output loads before the SPEF is read. write_timing_model sets the loads aside, but
     # not out of the nets that were already timed with them, and every clock-to-output delay would
