@@ -19,14 +19,13 @@ SIGNOFF_FIGURES = --report $(SIGNOFF_REPORT) --key $(SIGNOFF_SLACK_KEY) --final 
 # Sign-off's main mode, not the flow's own SDC, which leaves scan_en free.
 CORRELATION_SDC ?= $(ROOT)/flow/sdc/recife_sme_func.sdc
 
-# Setup margins in ns for synthesis, placement, clock tree and global route, derived in
-# the stage margins run record. The flow's settings hold them; these values stand in
-# until a margin is set there.
-config_margin = $(or $(shell sed -n 's/^export RECIFE_SETUP_MARGIN_$(1) *= *//p' $(ROOT)/flow/config.mk),$(2))
-RECIFE_SETUP_MARGIN_SYNTH ?= $(call config_margin,SYNTH,-0.44)
-RECIFE_SETUP_MARGIN_PLACE ?= $(call config_margin,PLACE,0.92)
-RECIFE_SETUP_MARGIN_CTS ?= $(call config_margin,CTS,0.82)
-RECIFE_SETUP_MARGIN_GRT ?= $(call config_margin,GRT,0.80)
+# Setup margins in ns for synthesis, placement, clock tree and global route, as the flow's
+# settings hold them.
+config_margin = $(or $(shell sed -n 's/^export RECIFE_SETUP_MARGIN_$(1) *= *//p' $(ROOT)/flow/config.mk),$(error flow/config.mk sets no RECIFE_SETUP_MARGIN_$(1)))
+RECIFE_SETUP_MARGIN_SYNTH ?= $(call config_margin,SYNTH)
+RECIFE_SETUP_MARGIN_PLACE ?= $(call config_margin,PLACE)
+RECIFE_SETUP_MARGIN_CTS ?= $(call config_margin,CTS)
+RECIFE_SETUP_MARGIN_GRT ?= $(call config_margin,GRT)
 STAGE_MARGINS = $(RECIFE_SETUP_MARGIN_SYNTH) $(RECIFE_SETUP_MARGIN_PLACE) $(RECIFE_SETUP_MARGIN_CTS) $(RECIFE_SETUP_MARGIN_GRT)
 
 # stage databases
