@@ -693,8 +693,13 @@ and the stages read -1.185 ns at synthesis (no wires), -0.013 ns after placement
 the tree and +0.063 ns after global routing. Margins of -1.08, +0.10, +0.16 and +0.17 ns put each
 stage's slack, less its margin, in the middle of the window from 300 ps under sign-off to sign-off.
 In run ``r3`` the post-route repair had lifted the final slack to +0.260 ns from -0.298 ns, so
-margins taken from it were negative and did not hold on the clean run. The flow's own repair still
-targets 0.05 ns at each stage, and ``make stage-margins`` checks the margins on each run.
+margins taken from it were negative and did not hold on the clean run.
+
+Placement, the tree and global routing each repair setup to their own margin (+0.10, +0.16 and
++0.17 ns), so that a stage that ends short of its margin shows where sign-off will miss. Synthesis
+has no repair, and its margin only predicts. Hold repair after the tree keeps the flow's 0.05 ns
+setup margin as its guard, while the stock repair after global routing guards hold buffers with the
+stage's own margin. ``make stage-margins`` checks the four margins on each run.
 
 Clock tree and gating
 ---------------------
