@@ -76,9 +76,9 @@ flow run that covers it. Runs named ``test=...`` are runs of the top-level testb
      - medium
      - The corrected budget is in the plan. Read registers sit at the macro pins, and every macro is
        clocked at least 0.2 ns before its read registers.
-     - ``make clock-lead`` on the signed-off layout of run ``r3`` (``runs/closure.rst``): each macro
-       leads its read registers by 0.501 to 0.598 ns at the slow corner and 0.219 to 0.274 ns at the
-       fast corner
+     - ``make clock-lead`` on the layout of the clean run of 3b440fd (run record "Sign-off from a
+       clean checkout", The project's own checks): each macro leads its read registers by 0.601 to
+       0.698 ns at the slow corner and 0.265 to 0.320 ns at the fast corner
    * - R8
      - If ``m_ready`` is registered like the other inputs, a word that transfers at the end of cycle t
        is still presented in cycle t+1 and transfers again.
@@ -95,10 +95,10 @@ flow run that covers it. Runs named ``test=...`` are runs of the top-level testb
    * - R10
      - A pulse needs 20 real products in four cycles, so eight multipliers leave 12 slots idle.
      - medium
-     - Not changed. The requirements plan eight and let the count be set from 5 to 8 once trial
-       synthesis gives the area. The count is chosen from the trial synthesis.
-     - ``scripts/whitener_regression.sh`` at every legal ``WHITEN_MULTIPLIERS``; the cell-count record
-       in ``runs/``
+     - Not changed. Eight were planned, and the count may be set from 5 to 8 once trial synthesis
+       gives the area. The count is chosen from the trial synthesis.
+     - ``scripts/whitener_regression.sh`` at every legal ``WHITEN_MULTIPLIERS``; the run record "Cell
+       count"
    * - S1
      - Dwells for channels 0 to 3 arrive, and channel 1's has ``s_last`` on its 255th sample. It is
        dropped and no word leaves, so channel 2's moments are taken as channel 1's and every later word
@@ -124,8 +124,9 @@ flow run that covers it. Runs named ``test=...`` are runs of the top-level testb
      - The banks face each other across an 18-row channel, and the read registers and the corner-turn
        control are placed at the pins before global placement. The floorplan check holds every read
        register within 50 µm of its pin. The die is reshaped to 1.400:1 in the same change.
-     - ``make check-floorplan`` and sign-off's setup at the slow corner on the second pass
-       (``runs/closure.rst``)
+     - ``make check-floorplan`` and sign-off's setup at the slow corner on the second pass (run
+       record "Closure: the second full pass") and on the clean run of 3b440fd, the first with the
+       18-row channel (run record "Sign-off from a clean checkout")
    * - A3
      - Each SRAM's read clock was moved up its tree to lead the read registers, which left
        ``fft_delay16``'s clock pin on a 16x buffer with four sinks over 450 by 1,103 µm: 155 ps of
@@ -136,4 +137,5 @@ flow run that covers it. Runs named ``test=...`` are runs of the top-level testb
        latest branch, and each SRAM clock pin gets its own buffer beside it, tapped from the tree
        above its read registers for 0.6 ns of lead at the slow corner. The SDC bounds the clock-path
        transition at 0.20 ns.
-     - ``make clock-lead`` and ``make clock-slew`` on the signed-off layout (``runs/closure.rst``)
+     - ``make clock-lead`` and ``make clock-slew`` on the layout of the clean run of 3b440fd (run
+       record "Sign-off from a clean checkout", The project's own checks)

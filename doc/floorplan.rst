@@ -10,12 +10,20 @@ objects it places by master and instance name.
 Outline
 -------
 
-The core is a rectangle 1.4 times as wide as it is tall, sized for 53% utilization. Utilization here
-is the standard-cell area of the synthesized netlist plus the area of the six macros, over the core
-area. The pre-floorplan hook (``flow/scripts/floorplan.tcl``) computes it from the netlist that
-synthesis hands over, after the ABC buffers are stripped, since the flow removes them at the
-floorplan anyway. It rounds the width up to whole 0.48 µm sites and the height to whole 3.78 µm rows,
-and leaves 21 sites and 3 rows between core and die for the pins' routing.
+The outline is fixed from RTL freeze on, and it stands in the flow settings as a fixed die and core:
+a die of 1,756.80 by 1,254.96 µm at 1.400:1, and a core of 1,736.64 by 1,232.28 µm (1.409:1) on
+whole sites and rows inside it, at 53.2% utilization. Utilization here is the standard-cell area of
+the synthesized netlist plus the area of the six macros, over the core area. The RTL at freeze
+synthesizes to 655,301 µm² of cells. The power grid below is sized for a core of 1,800 by 1,290 µm,
+which covers it.
+
+Before freeze the pre-floorplan hook (``flow/scripts/floorplan.tcl``) sized the core as a rectangle
+1.4 times as wide as it is tall for 53% utilization. It computes the utilization from the netlist
+that synthesis hands over, after the ABC buffers are stripped, since the flow removes them at the
+floorplan anyway. It rounded the width up to whole 0.48 µm sites and the height to whole 3.78 µm
+rows, and left 21 sites and 3 rows between core and die for the pins' routing. The hook still writes
+its figures to ``2_floorplan_outline.txt`` in the flow's report folder, and the floorplan check reads
+them back.
 
 .. list-table:: Macro area
    :header-rows: 1
@@ -37,13 +45,7 @@ and leaves 21 sites and 3 rows between core and die for the pins' routing.
      - 6
      - 484,043.5
 
-With the planned 0.40 mm² of standard cells the core would be about 1,530 by 1,090 µm. The RTL at
-freeze synthesizes to 655,301 µm² of cells. The outline is fixed at RTL freeze, and from then on it
-stands in the flow settings as a fixed die and core: a die of 1,756.80 by 1,254.96 µm at 1.400:1,
-and a core of 1,736.64 by 1,232.28 µm (1.409:1) on whole sites and rows inside it, at 53.2%
-utilization. The power grid below is sized for a core of 1,800 by 1,290 µm, which covers it. The
-hook writes its figures to ``2_floorplan_outline.txt`` in the flow's report folder, and the
-floorplan check reads them back.
+With the planned 0.40 mm² of standard cells the core would have been about 1,530 by 1,090 µm.
 
 Macros
 ------
@@ -193,8 +195,9 @@ stack to TopMetal1, and the rails under each strap would float.
 
 ``flow/scripts/pdn.tcl`` spreads the TopMetal1 straps over the core's width, with a VDD strap at the
 west end and a VSS strap at the east end, so that the pitch comes out near 50 µm. A rail beyond the
-last strap of its net is fed from one side only, and these ends are where the drop peaks: with a
-fixed pitch of 100.8 µm, one rail end 75 µm long at the west edge dropped 28 mV.
+last strap of its net is fed from one side only, and these ends are where the drop peaks. With a
+fixed pitch of 100.8 µm, rail ends up to 75 µm beyond the last strap dropped 30.8 mV on VDD and
+36.4 mV on VSS (run ``place_rtl_1``, run record "Placement of the RTL").
 
 Sizing
 ~~~~~~
@@ -202,9 +205,10 @@ Sizing
 The budget is 3% of the 1.2 V supply, 36 mV on each rail. Half of it, 18 mV, is given to the block's
 own grid, and the other half to the chip's TopMetal2 straps and bumps, because the two drops add.
 The placed design draws 140 to 162 mW at the typical corner with an input activity of 0.5
-(``report_power``, ideal clocks, on the RTL as it has stood so far). The drop is worked out for 200 mA (240 mW), which leaves room
-for the clock tree and repair, and with a local current density of three times the average. The
-chip's TopMetal2 straps are assumed to cross the TopMetal1 pins every 100.8 µm.
+(``report_power``, ideal clocks, a figure from an earlier run, not repeated on the clean run). The
+drop is worked out for 200 mA (240 mW), which leaves room for the clock tree and repair, and with a
+local current density of three times the average. The chip's TopMetal2 straps are assumed to cross
+the TopMetal1 pins every 100.8 µm.
 
 Resistances are the kit's: 0.135 Ω/□ on Metal1, 0.103 Ω/□ on Metal2 to Metal5, 0.021 Ω/□ on
 TopMetal1, 20 Ω for each cut of Via1 to Via4 and 4 Ω for each TopVia1 cut.
@@ -222,10 +226,11 @@ TopMetal1, 20 Ω for each cut of Via1 to Via4 and 4 Ω for each TopVia1 cut.
 
 By hand the block's own drop is about 1.2 mV. ``analyze_power_grid`` on the placed design, with the
 kit's resistances, an input activity of 0.5 and every TopMetal1 shape as a source, reads a worst
-drop of 7.4 mV on VDD and 8.1 mV on VSS (0.61% and 0.67%), with an average of 0.15 mV. The worst
-points are local clusters of busy cells, which the three-fold margin above does not cover, and they
-stay inside the 18 mV share. The width of the TopMetal1 straps is set by the TopVia2 arrays that the
-chip drops onto the pins, not by the drop.
+drop of 7.4 mV on VDD and 8.1 mV on VSS (0.61% and 0.67%), with an average of 0.15 mV (run
+``place_rtl_3``, run record "Placement of the RTL"). The worst points are local clusters of busy
+cells, which the three-fold margin above does not cover, and they stay inside the 18 mV share. The
+width of the TopMetal1 straps is set by the TopVia2 arrays that the chip drops onto the pins, not by
+the drop.
 
 The kit's DC limits (``DCCURRENTDENSITY`` in the technology LEF) are 1 mA/µm on Metal1, 2 mA/µm on
 Metal2 to Metal5, 15 mA/µm on TopMetal1, 0.4 mA for each Via1 to Via4 cut and 1.4 mA for each
@@ -250,8 +255,8 @@ TopVia1 cut. The largest currents in the grid are well inside them:
      - 0.4 mA
      - 4.4 mA (2.2 µm)
 
-The six SRAMs draw 7.6 to 13.4 mW together in the same estimate, under 2 mA each, which each macro's
-five Metal5 straps for a net share.
+The six SRAMs draw 7.6 to 13.4 mW together in the same estimate (a figure from an earlier run, not
+repeated on the clean run), under 2 mA each, which each macro's five Metal5 straps for a net share.
 
 The sign-off IR check feeds each net only where the chip's TopMetal2 straps will cross its TopMetal1
 pins. Those straps are taken to run across the block every 100.8 µm for each net, VDD and VSS

@@ -8,16 +8,12 @@ TopMetal2 straps, drive its two clocks and two resets, and time its ports with t
 ``make views`` writes. The ports and registers are specified in the interface document, and the
 floorplan, grid and clock tree in the floorplan document.
 
-The block is not yet signed off from one ``make signoff``. Every figure below comes from the clean
-run of 3b440fd unless it says otherwise. That run is a ``make signoff`` in a fresh clone of commit
-3b440fd, which rebuilt every stage from the committed files (run record "Sign-off from a clean
-checkout"). Its layout passed every check of sign-off, DRC and LVS included, and the post-route
-stage found nothing to repair. The command's verdict was still FAIL, because the pending list of
-that checkout named the first pass's slack misses and the run had no recorded figures. A separate
-``signoff run --record`` on the same database then gave SIGNOFF PASS. Figures marked *estimate* rest
-on the typical corner alone or on the SRAMs' abstract views. The views and their check are recorded
-in the run record "Hand-off views of the clean run of 3b440fd". Targets come from the requirements
-and are final.
+The block reached SIGNOFF PASS from one ``make signoff`` on a clean checkout of 88a9df5, which
+reproduced the layout of the clean run of 3b440fd, and every figure below comes from that earlier
+run unless it says otherwise (run record "Sign-off from a clean checkout"). Figures marked
+*estimate* rest on the typical corner alone or on the SRAMs' abstract views. The views and their
+check are recorded in the run record "Hand-off views of the clean run of 3b440fd". Targets come from
+the specification and are final.
 
 Outline and pins
 ----------------

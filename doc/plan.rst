@@ -11,7 +11,7 @@ moments. You configure it over APB3.
 
 The block is one flat level, ``recife_sme``, on IHP SG13G2, with six SRAM macros. This document is the
 specification that the RTL, the reference model (``model/recife_model.py``) and the testbench are written
-from. Ports and registers are in the interface document (``doc/interface.rst``).
+from. Ports and registers are in the interface document (Recife-SME interface).
 
 Clocks, resets and modes
 ------------------------
@@ -515,7 +515,7 @@ every adder and multiplier tree is built from XOR, XNOR and AND-OR gates, and on
 cells are counted as arithmetic below. Every flip-flop of the kit has a reset pin, so each flip-flop
 without a reset in the RTL needs a tie cell, as do the unused SRAM pins. Routing adds the clock tree,
 hold cells and antenna diodes, for 62,510 cells. The figures come from the cell breakdown run
-(``runs/cell_breakdown.rst``), and the table below from its placed database, before the clock tree.
+(run record "Cell breakdown"), and the table below from its placed database, before the clock tree.
 
 The netlist is flat, so the units in the table are an attribution by connectivity, not a synthesis
 hierarchy. A register, tie cell, clock gate or SRAM is in the unit its name begins with. Any other cell
@@ -688,12 +688,12 @@ registers; its registered inputs absorb that lead. Every multiplier has two pipe
 adders over 40 bits are split or use a parallel-prefix form.
 
 Each stage's estimate is held against sign-off's slow-corner setup slack of the same run. In the
-clean run of 3b440fd (``runs/signoff_clean.rst``) sign-off read +0.040 ns with no post-route repair,
-and the stages read -1.185 ns at synthesis (no wires), -0.013 ns after placement, +0.054 ns after
-the tree and +0.063 ns after global routing. Margins of -1.08, +0.10, +0.16 and +0.17 ns put each
-stage's slack, less its margin, in the middle of the window from 300 ps under sign-off to sign-off.
-In run ``r3`` the post-route repair had lifted the final slack to +0.260 ns from -0.298 ns, so
-margins taken from it were negative and did not hold on the clean run.
+clean run of 3b440fd (run record "Sign-off from a clean checkout") sign-off read +0.040 ns with no
+post-route repair, and the stages read -1.185 ns at synthesis (no wires), -0.013 ns after placement,
++0.054 ns after the tree and +0.063 ns after global routing. Margins of -1.08, +0.10, +0.16 and
++0.17 ns put each stage's slack, less its margin, in the middle of the window from 300 ps under
+sign-off to sign-off. In run ``r3`` the post-route repair had lifted the final slack to +0.260 ns
+from -0.298 ns, so margins taken from it were negative and did not hold on the clean run.
 
 Placement, the tree and global routing each repair setup to their own margin (+0.10, +0.16 and
 +0.17 ns), so that a stage that ends short of its margin shows where sign-off will miss. Synthesis
@@ -723,8 +723,9 @@ The tree is built to these budgets at the slow corner, where they bind:
      - 0.20 ns
      - The SRAM read budget (design review, R7) takes the macro's clock-to-output at a 0.2 ns clock
        slew. The tree's slow-to-typical slew ratio is about 1.47 (0.255 and 0.173 ns on the same pin
-       in the first full pass), so 0.20 ns at the slow corner keeps every pin near 0.14 ns at the
-       typical one, under the 0.15 ns that sign-off allows there. The SDC sets it for both clocks.
+       in the first full pass, figures not repeated on the clean run), so 0.20 ns at the slow corner
+       keeps every pin near 0.14 ns at the typical one, under the 0.15 ns that sign-off allows there.
+       The SDC sets it for both clocks.
    * - branch balance of the core clock
      - mean arrivals within 0.08 ns, half a balancing buffer
      - The gated branches and the free-running one exchange data every cycle (the skid buffer, the
@@ -738,16 +739,16 @@ The tree is built to these budgets at the slow corner, where they bind:
    * - SRAM clock lead over its read registers
      - at least 0.6 ns at the slow corner, 0.2 ns at every corner
      - The read path keeps about 1.2 ns for wire and lead (R7), and the read register sits within
-       50 µm of its pin. The fast corner keeps about half of the slow corner's lead (0.46 to 0.54 in
-       the clock tree of the second pass). The
-       macro's registered inputs gain the lead on hold, where they need 1.0 to 1.4 ns.
+       50 µm of its pin. The fast corner keeps about half of the slow corner's lead (0.265 to 0.320 ns
+       against 0.601 to 0.698 ns in the clean run of 3b440fd). The macro's registered inputs gain
+       the lead on hold, where they need 1.0 to 1.4 ns.
    * - clock gate output
      - one 8x buffer beside the gate
      - The kit's only clock gates are of drive strength 1.
 
-The insertion delay is what the tree gives once these hold. It is about 3.0 ns on ``clk`` and
-1.1 ns on ``apb_pclk`` at the slow corner, and the port budgets count from the mean arrival
-(Recife-SME interface, Ports). The run records give the figures of each run.
+The insertion delay is what the tree gives once these hold. The port budgets count from its mean
+arrival (Recife-SME interface, Ports), and the integration notes give it for the signed-off layout
+(Recife-SME integration notes, Clocks).
 
 The enable flip-flops reset to 1, and the APB gate's enable is ``apb_psel`` or the APB reset, so every
 gated register sees its asynchronous reset with its clock running and no unit starts from a state that

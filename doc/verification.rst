@@ -217,12 +217,25 @@ cycle. That is usually enough to find where a failing run went wrong.
 All twelve runs together must finish within 40 s, because the gate-level and mutant checks repeat
 them many times. Keep this in mind when you extend a run.
 
+Unit benches
+------------
+
+Twelve units below the top level, from the APB register file to the FFT and the moment unit, have
+their own benches in ``tb/unit/`` and a runner each in ``tests/unit/`` (``tests/unit/fft64.sh`` runs
+``tb/unit/fft64_tb.sv``). A runner builds its unit with Verilator or Icarus and the kit's cell or SRAM
+models, writes its vectors from the reference model where the unit has one, runs a few seeds and ends
+with ``PASS`` or ``FAIL``. ``make unit`` runs all twelve in turn,
+keeps each log in ``build/NAME.unit.log`` and stops at the first failure. The unit benches are not
+part of ``make signoff`` or ``make ci``, and no run record shows them passing on the current RTL.
+
 Coverage
 --------
 
 The sign-off coverage check runs the twelve runs on the RTL and counts the lines and branches that
 they reach (both arms of every ``if`` and ``?:``, every case item), with all instances of a module
-counted once. Each figure must reach 90%. The run after the stopped-clock resets were added gave:
+counted once. Each figure must reach 90%. The clean run of 88a9df5 gave the figures under Now. Those
+under Before are from an earlier run, before the ROMs were trimmed and the stopped-clock resets were
+added:
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +293,7 @@ Mutants
 
 The sign-off mutant check inverts or sticks one bit at a time, or removes a reset, and reruns the
 testbench on each of 30 mutants drawn over all modules and 20 drawn from control logic. A mutant is
-caught when a run fails or hangs. The last run gave:
+caught when a run fails or hangs. The clean run of 88a9df5 gave:
 
 .. list-table::
    :header-rows: 1

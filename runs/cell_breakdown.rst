@@ -4,8 +4,8 @@ Cell breakdown
 The design places 59,143 cells with ``WHITEN_MULTIPLIERS`` at 5, against the estimate of about 32,000.
 ``make cell-breakdown`` was run on commit c01ced2 with the cell breakdown scripts added, on the base
 variant's ``3_place.odb`` (detailed placement, before the clock tree) and ``6_final.odb`` (routed,
-with fill). Both databases come from the flow run of ``runs/route_first.rst`` at 8a0874f, and the
-RTL has not changed since. ``scripts/cell_breakdown.tcl`` reads each database in OpenROAD on one
+with fill). Both databases come from the flow run at 8a0874f (run record "First routed run"), and
+the RTL has not changed since. ``scripts/cell_breakdown.tcl`` reads each database in OpenROAD on one
 thread, and ``scripts/cell_breakdown.py`` writes the tables below from its output. Each count agrees with the
 flow's own metrics (59,143 in ``3_5_place_dp.json``, 62,510 in ``6_report.json``).
 
@@ -301,8 +301,8 @@ Why the count exceeds the estimate
 ----------------------------------
 
 Flip-flops, logic and the four clock gates alone make 49,300 placed cells, 1.54 times the estimate.
-That is about the synthesized netlist without its ABC buffers (49,308 cells in
-``runs/cell_count.rst``). The placed design adds 5,135 tie cells and 4,708 buffers, for 59,143, 1.85
+That is about the synthesized netlist without its ABC buffers (49,308 cells in the
+run record "Cell count"). The placed design adds 5,135 tie cells and 4,708 buffers, for 59,143, 1.85
 times the estimate.
 
 The arithmetic sets the size. The kit's Liberty files (all six corners, 84 cells each) contain no
@@ -312,14 +312,13 @@ squares and the moment unit's products reduce their partial products in carry-sa
 full-adder bit therefore becomes XOR or XNOR cells plus AND-OR gates for its carry, and every
 carry-propagate adder is built the same way. The design holds 6,893 XOR and XNOR cells, and the
 carry gates are counted in other logic. The FFT, moment unit, whitener and periodogram hold 41,834 of
-the 49,300 cells of logic and flip-flops. The Recife-SME architecture (Data path) planned them at
-21,200 cells at synthesis (9,000, 5,500, 4,500 and 2,200), the whitener with eight multipliers.
+the 49,300 cells of logic and flip-flops.
 
 Every flip-flop in the kit has an asynchronous reset (``dfrbp``, ``dfrbpq``, ``sdfbbp``, ``sdfrbp``,
 ``sdfrbpq``), so each flip-flop without a reset in the RTL gets a ``sg13g2_tiehi`` on ``RESET_B``:
 3,995 of the 4,979. Another 1,130 tie cells hold SRAM pins (BIST inputs, bit masks, delay selects
-and unused address and enable bits), and 10 hold other pins. ``runs/cell_count.rst`` gives 5,143 tie
-cells, 4,327 of them on flip-flop reset pins. This run finds 5,135 in the same 59,143 cells, and
+and unused address and enable bits), and 10 hold other pins. The run record "Cell count" gives 5,143
+tie cells, 4,327 of them on flip-flop reset pins. This run finds 5,135 in the same 59,143 cells, and
 4,327 is the count of every ``sg13g2_tiehi``, including the 330 on SRAM pins.
 
 Scan adds area rather than cells. Every flip-flop is a ``sg13g2_sdfrbpq``, which takes the place of a

@@ -40,10 +40,12 @@ detailed placement, with scan flops, tie cells and repair buffers, and without t
      - 59,143
      - 802,914
 
-Going from eight multipliers to five removed 1,494 synthesized cells and 675 placed cells, about
-1% of the design. The third row is the RTL that was laid out, after the window and twiddle ROMs were
-cut down to the entries the design reads. ABC maps the smaller tables no smaller, and the placed count
-moves by less than 1%. The placed design stays at 1.85 times the estimate of 32,000 and under the
-sign-off bar of 64,000. Placement adds 9,835 cells to the synthesized netlist of the third row: 5,143 tie
+Going from eight multipliers to five removed 1,494 synthesized cells and 675 placed cells, about 1% of
+the design. The third row is the RTL that was laid out, after the window and twiddle ROMs were cut
+down to the entries the design reads. ABC maps the smaller tables no smaller, and the placed count
+moves by less than 1%. The placed design stays at 1.85 times the estimate of 32,000. Sign-off's size
+check takes 64,000 cells as the planned size and allows the synthesized netlist, buffers and ties
+aside, 1.5 times that (96,000). The first full sign-off run counted 49,300 there (run record "First
+full sign-off run"). Placement adds 9,835 cells to the synthesized netlist of the third row: 5,143 tie
 cells, 4,327 of them on the reset pins of flops that have no reset in the RTL, 3,322 fanout repair
 buffers, 186 port buffers, and the rest from setup repair and the scan ports.

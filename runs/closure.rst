@@ -1,8 +1,8 @@
 Closure: the second full pass
 =============================
 
-The first full pass (``runs/signoff_first.rst``) missed sign-off on setup (-1.135 ns on five
-corner-turn endpoints) and hold (-0.070 ns), and three of the project's own checks missed. This
+The first full pass (run record "First full sign-off run") missed sign-off on setup (-1.135 ns on
+five corner-turn endpoints) and hold (-0.070 ns), and three of the project's own checks missed. This
 record covers the runs that took the same frozen RTL to sign-off's timing: two development runs
 (``r2``, ``r3``) and the repair stage tried on the first pass's best database (``ecotest``). The
 runs were made at commits 92e78be and ab2c2b4 with the flow's hooks edited between stages, so they
@@ -22,10 +22,11 @@ Causes and fixes
        edges faced away from each other 241 µm apart, over ``sg13g2_buf_1`` drivers with 74 to 172
        fF. The flow estimated every corner with one nominal layer RC, 12% lighter than sign-off's
        slow corner, and long Metal4 and Metal5 nets beside other long nets carry 10 to 30% more
-       coupling than the estimate (``runs/rc_nets.rst``).
-     - The corner-turn pair faces a 14-row channel, read registers and the corner-turn control are
-       fixed at their pins through placement, each corner is estimated with the fitted RC scaled as
-       sign-off scales it, and the post-route repair stage works on sign-off's extraction.
+       coupling than the estimate (run record "Global route against extraction, net by net").
+     - The corner-turn pair faces a 14-row channel (18 rows after ``r4``, below), read registers
+       and the corner-turn control are fixed at their pins through placement, each corner is
+       estimated with the fitted RC scaled as sign-off scales it, and the post-route repair stage
+       works on sign-off's extraction.
    * - hold
      - Repair at global route left +0.05 ns, and the extracted wires took up to 0.12 ns of it.
      - The post-route repair stage repairs hold on the extraction.
@@ -173,7 +174,9 @@ global routing, in the incremental route after the antenna diodes::
    bbox = (554.4000, 626.4000) - (561.6000, 633.6000)
 
 All three overflows lay in the corner-turn channel, which is now 18 rows high instead of 14. The
-clean run of commit 3b440fd carries these fixes; ``runs/signoff_clean.rst`` records it.
+clean run of commit 3b440fd carries these fixes, and the run record "Sign-off from a clean checkout"
+describes it. The stage margins in the flow settings were later derived from that run (Recife-SME
+specification, Timing margins) in place of those centred on ``r3``.
 
 Not checked here
 ----------------

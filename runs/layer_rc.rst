@@ -174,11 +174,24 @@ against ``build/signoff_full``, which read ``base/6_final.odb``::
 Scaling moves both sides alike, so the slack check still fails by the difference that the record
 "Global route against extraction, net by net" traces to coupling on long Metal4 and Metal5 nets.
 
+Later runs
+----------
+
+The flow now builds its run-time ``setRC.tcl`` from the fitted values, with the capacitance scaled
+for each corner as sign-off scales its extraction, and the corner-turn pair faces its own channel
+(Recife-SME design review, A2). Run ``r3`` read the wire capacitance within +0.10% of sign-off but
+its setup slack 183 ps away, so the check failed (run record "Closure: the second full pass", The
+project's own checks on ``r3``). The clean run of 3b440fd passed with wire capacitance -0.46% and
+setup slack +0.063 ns estimated against +0.040 ns signed off, 23 ps apart (run record "Sign-off from
+a clean checkout", The project's own checks). Neither run correlated the fast corner or the scan
+shift mode.
+
 Not checked
 -----------
 
 - The first correlation table is at nominal. The slow corner is in the section above.
-- The fitted values are not yet used by the flow, so the stage databases were repaired with the stock RC.
+- The fitted values were not used by the flow at the time of these runs, so the stage databases were
+  repaired with the stock RC.
 - The fast corner and the scan shift mode were not correlated.
 - ``make correlation-faults`` checks that each script fails on its bad input: a SPEF without units
   (for the fit and for the correlation), a layer RC with every stock capacitance doubled (+149.6%

@@ -1,6 +1,10 @@
 Placement on the stand-in top
 =============================
 
+This record covers a bring-up of the flow's hook scripts on a netlist kept outside the repository,
+not a design. The repository holds only the one full-size design, and every later run used the full
+RTL.
+
 The first pass through the flow's hooks used a stand-in for the top level, kept under ``build/`` and
 never committed: the final ports, the six SRAMs and the four clock gates at their final names, the
 real wrappers and synchronizers, and pipelined multipliers of about the planned size. It ran

@@ -279,7 +279,7 @@ Fix
 The cause is coupling between long parallel nets on the upper layers, which a per-layer value
 cannot follow. It should be removed in routing rather than absorbed in the fit: give nets over
 about 300 µm a non-default rule with double spacing on Metal4 and Metal5 before global routing.
-Those layers are 8% and 4% used (``runs/route_first.rst``), so the tracks are there, and the
+Those layers are 8% and 4% used (run record "First routed run"), so the tracks are there, and the
 per-layer values then describe these nets as they describe the rest. The layer RC must be fitted
 again after that change.
 
@@ -301,10 +301,10 @@ with its own message:
 
 .. code-block:: text
 
-   net_correlation: FAIL /work/main/build/net_correlation/fault/missing.spef not found
-   net_correlation: FAIL no setup paths found with /work/main/tests/cases/stage_unclocked.sdc
+   net_correlation: FAIL build/net_correlation/fault/missing.spef not found
+   net_correlation: FAIL no setup paths found with tests/cases/stage_unclocked.sdc
    fault: renamed 110 of 1104 path nets
-   net_correlation: FAIL 10.0% of the path nets are not in /work/main/build/net_correlation/fault/renamed.odb (limit 1%), first net15076
+   net_correlation: FAIL 10.0% of the path nets are not in build/net_correlation/fault/renamed.odb (limit 1%), first net15076
    net-correlation-fault: every fault caught
 
 The renamed database is a copy of ``5_1_grt.odb`` made by ``tests/cases/net_correlation_fault.tcl``.
@@ -313,8 +313,12 @@ More than 1% unmatched path nets, or paths that cannot be timed again, fail the 
 Not checked
 -----------
 
-- No flow run has tried the spacing rule, the driver limit or the per-corner RC, so their effect
-  is inferred from these figures, not measured.
+- No flow run of this record tried the spacing rule, the driver limit or the per-corner RC, so
+  their effect is inferred from these figures, not measured. Two were adopted later. Run ``r3``
+  estimated each corner with the fitted RC scaled as sign-off scales it (run record "Closure: the
+  second full pass"), and the clean run of 3b440fd split the nets over 300 µm with 878 buffers
+  after placement (run record "Sign-off from a clean checkout", Flow). The spacing rule was never
+  adopted.
 - The fast corner and the scan shift mode were not compared.
 - A stage's figure includes the edge that it inherits from the stage before. Only short nets
   right after a long net are split out, and no driver was timed again with the other side's input

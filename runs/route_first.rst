@@ -152,8 +152,8 @@ Detailed routing took 18 minutes and ended with no violations after four optimiz
 (10,182 markers after the first pass, 6,002 after the second). Antenna repair after routing found 11
 violations, inserted 31 diodes and routed again without violations, and ``check_antennas`` then
 found none. The rows were filled with plain fill cells, and the final stage wrote ``6_final.odb``
-and ``6_final.gds``. ``runs/layout_routed.png`` shows the routed block (``make
-layout-image-routed``: density map, Metal5 and TopMetal1).
+and ``6_final.gds``. ``make layout-image-routed`` drew the routed block (density map, Metal5 and
+TopMetal1). The picture in ``runs/layout_routed.png`` has since been replaced by one of a later run.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +178,7 @@ layout-image-routed``: density map, Metal5 and TopMetal1).
      - 505 mW
 
 Timing fell by 0.64 ns from global routing to the final extraction. The misses and their cause are
-in ``runs/signoff_first.rst``.
+in the run record "First full sign-off run".
 
 ``make clock-report`` on ``6_final.odb`` with the flow's extracted parasitics (``RECIFE_PARASITICS=spef``)
 read a core-clock register skew of 0.643 ns at the slow corner (2.275 to 2.919 ns) and 0.309 ns at
@@ -189,10 +189,16 @@ of the 0.2 ns required, and the other five by 0.208 to 0.255 ns.
 Open
 ----
 
-* Setup and hold after extraction, see ``runs/signoff_first.rst``.
+* Setup and hold after extraction, see the run record "First full sign-off run".
 * ``fft_delay16``'s read clock leads by 0.195 ns at the fast corner. The hook's target of 0.45 ns at
   the slow corner should rise to about 0.55 ns, or be judged at the fast corner.
 * The tree builder balanced latency with 54 delay buffers on ``clk`` and 5 on ``apb_pclk``
   (CTS-0036). Thirteen of them stand in series ahead of the ungated register tree
   (``delaybuf_41_clk`` to ``delaybuf_53_clk``, 1.4 ns), to match the gated branches. That delay is
   common to most paths, but it lengthens the core clock's insertion to 2.3 to 2.9 ns.
+
+The first two items were closed by later runs. Run ``r3`` met sign-off's setup and hold (run record
+"Closure: the second full pass"). The SRAM lead target is now 0.6 ns at the slow corner
+(Recife-SME specification, Clock tree and gating). In the clean run of 3b440fd every macro led its
+read registers by 0.601 to 0.698 ns at the slow corner and 0.265 to 0.320 ns at the fast one (run
+record "Sign-off from a clean checkout").

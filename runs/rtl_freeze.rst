@@ -3,12 +3,18 @@ RTL freeze
 
 The RTL was frozen once the first full pass had run from it: the testbench passes all twelve runs on
 the RTL and on both netlists, coverage is 100% of lines and branches, the mutants pass, and
-``signoff run`` on its routed layout fails only on timing after extraction (``runs/signoff_first.rst``).
+``signoff run`` on its routed layout fails only on timing after extraction (run record "First full
+sign-off run").
 
 The RTL at freeze is that of commit 8a0874f, with ``WHITEN_MULTIPLIERS`` = 5. The outline is fixed
 from it and stands in ``flow/config.mk`` (``RECIFE_FROZEN_DIE_AREA`` and ``RECIFE_FROZEN_CORE_AREA``).
 The floorplan hook still measures the netlist and records its utilization, but no longer sizes the
 core.
+
+The table gives the outline as it was fixed at freeze. Commit 92e78be, the start of the second full
+pass (runs ``r2`` and ``r3``), reshaped the die to 1,756.80 × 1,254.96 µm (1.400:1) with a core of
+1,736.64 × 1,232.28 µm. That outline now stands in ``flow/config.mk`` (Recife-SME design review, A2,
+and Recife-SME specification, Floorplan and sizes).
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +39,7 @@ RTL changes since the last runs, each with its reason:
   held ``out_valid`` under a stopped clock.
 * The APB slave registers the bus and answers after one wait state, so every APB input reaches a
   flip-flop directly, as the plan's port rule asks.
-* ``WHITEN_MULTIPLIERS`` is 5, the legal value nearest the cell estimate (``runs/cell_count.rst``).
+* ``WHITEN_MULTIPLIERS`` is 5, the legal value nearest the cell estimate (run record "Cell count").
 * The window and twiddle ROMs hold only the entries the design reads: coverage found the rest
   unreachable.
 

@@ -1,8 +1,8 @@
 First full sign-off run
 =======================
 
-The routed design of ``runs/route_first.rst`` was signed off with every check, both modes (func and
-shift) and the slow, typical and fast corners::
+The routed design of the run record "First routed run" was signed off with every check, both modes
+(func and shift) and the slow, typical and fast corners::
 
     signoff run signoff/recife_sme.toml --out build/signoff_full -j 8
 

@@ -73,7 +73,7 @@ against ``build/signoff_full``, which read ``base/6_final.odb``::
 
 .. code-block:: text
 
-   stage_margins: sign-off setup slack -1.1350 ns (setup_slack_func_slow_1p08V_125C_ns in /work/main/build/signoff_full/report.json, of /work/main/build/flow/results/ihp-sg13g2/recife_sme/base/6_final.odb)
+   stage_margins: sign-off setup slack -1.1350 ns (setup_slack_func_slow_1p08V_125C_ns in build/signoff_full/report.json, of build/flow/results/ihp-sg13g2/recife_sme/base/6_final.odb)
    CHECK margin_synth: FAIL +390 ps from sign-off (window -300 to 0 ps)
    CHECK margin_place: FAIL +180 ps from sign-off (window -300 to 0 ps)
    CHECK margin_cts: FAIL +101 ps from sign-off (window -300 to 0 ps)
@@ -119,10 +119,23 @@ scaled capacitance moves placement by 214 ps, the clock tree by 285 ps and globa
 and sign-off's figure moves by 540 ps. Synthesis has no wire estimate and does not move. The centred
 margins are not yet in the flow's settings, and a run with them must be checked again.
 
+Later runs
+----------
+
+Neither set of margins above is in the flow settings now. Run ``r3``, which used the fitted layer
+RC, failed the check with the first pass's margins, and the margins centred on it were -1.30, -0.20,
+-0.06 and -0.03 ns (run record "Closure: the second full pass", The project's own checks on ``r3``).
+The clean run of 3b440fd also failed with the first pass's margins, -777 to -973 ps from sign-off,
+and the margins now in the flow settings (-1.08, +0.10, +0.16 and +0.17 ns) were derived from that
+run (Recife-SME specification, Timing margins). The clean run of 88a9df5 held the margins of ``r3``
+and failed, +53 to +147 ps above sign-off (run record "Sign-off from a clean checkout", Second clean
+checkout). Placement, the tree and global routing now repair setup to the margins derived from the
+clean run of 3b440fd, and no run has checked them yet.
+
 Not checked
 -----------
 
-- No run of the flow has used these margins or the fitted layer RC yet.
+- Up to the runs of this record, no run of the flow had used these margins or the fitted layer RC.
 - The first table was judged against the nominal extraction, because no sign-off report existed then.
 - The final variant did not exist, so the slow corner's run read ``base/6_final.odb`` in its place.
 - ``make correlation-faults`` showed the check failing on margins 5 ns too low (every stage +4,950 to
