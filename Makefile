@@ -123,6 +123,7 @@ eco: platform
 orfs-%: platform
 	$(ORFS) $*
 
+# remove the flow's products
 clean-flow:
 	rm -rf $(FLOW_WORK)
 

@@ -97,7 +97,7 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair.tcl
 export SETUP_SLACK_MARGIN = 0.05
 
 # Each stage's setup slack less its margin should lie within 300 ps under sign-off's slow-corner
-# figure. The margins are derived in the plan (Timing margins) from the clean run of 3b440fd.
+# figure. The margins come from the clean run of 3b440fd (Recife-SME specification, Timing margins).
 # Placement, the tree and global routing repair setup to their own margin, and make
 # stage-margins checks all four on every run.
 export RECIFE_SETUP_MARGIN_SYNTH = -1.08

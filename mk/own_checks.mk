@@ -19,8 +19,10 @@ OWN_DEF ?= $(firstword $(wildcard $(OWN_SIGNOFF)/layout/final.def) $(OWN_RESULTS
 OWN_CURRENTS ?= $(OWN_SIGNOFF)/ir/VDD.current.csv $(OWN_SIGNOFF)/ir/VSS.current.csv
 
 .PHONY: own-checks scan-shift idle-power clock-slew tm2-spacing current-density
-.PHONY: own-checks-faults scan-shift-fault idle-power-fault clock-slew-fault tm2-spacing-fault current-density-fault
+OWN_FAULTS = scan-shift-fault idle-power-fault clock-slew-fault tm2-spacing-fault current-density-fault
+.PHONY: own-checks-faults $(OWN_FAULTS)
 
+# every own check
 own-checks: scan-shift idle-power clock-slew tm2-spacing current-density
 
 # scan shift through every chain of the final netlist
@@ -45,8 +47,9 @@ current-density: $(OWN_CURRENTS) $(OWN_DEF)
 	python3 $(OWN_ROOT)/scripts/current_density.py $(OWN_CURRENTS) --def $(OWN_DEF)
 
 # Each check must fail on its fault case.
-own-checks-faults: scan-shift-fault idle-power-fault clock-slew-fault tm2-spacing-fault current-density-fault
+own-checks-faults: $(OWN_FAULTS)
 
+# one scan flop held in reset
 scan-shift-fault: $(OWN_NETLIST)
 	mkdir -p $(OWN_OUT)/scan_shift_fault
 	python3 $(OWN_ROOT)/tests/cases/scan_fault.py $(OWN_NETLIST) $(OWN_OUT)/scan_shift_fault/faulty.v
@@ -55,12 +58,14 @@ scan-shift-fault: $(OWN_NETLIST)
 	grep -q "^SCAN FAIL" $(OWN_OUT)/scan_shift_fault/check.log
 	@echo "scan_shift: fault caught"
 
+# idle window over the full load
 idle-power-fault: $(OWN_ODB)
 	! $(OWN_ROOT)/scripts/idle_power.sh $(OWN_ODB) --windows $(OWN_ROOT)/tests/cases/idle_power_fault.figures \
 	  --out $(OWN_OUT)/idle_power_fault > $(OWN_OUT)/idle_power_fault.log 2>&1
 	grep -q "idle standard-cell power is" $(OWN_OUT)/idle_power_fault.log
 	@echo "idle_power: fault caught"
 
+# clock tree of the weakest buffers
 clock-slew-fault: $(OWN_CTS_ODB)
 	mkdir -p $(OWN_OUT)/clock_slew_fault
 	CLOCK_SLEW_ODB_IN=$(OWN_CTS_ODB) CLOCK_SLEW_ODB_OUT=$(OWN_OUT)/clock_slew_fault/weak_tree.odb \
@@ -71,6 +76,7 @@ clock-slew-fault: $(OWN_CTS_ODB)
 	grep -q "pins over" $(OWN_OUT)/clock_slew_fault/check.log
 	@echo "clock_slew: fault caught"
 
+# one TopMetal2 spacing violation
 tm2-spacing-fault:
 	mkdir -p $(OWN_OUT)
 	$(OWN_PYTHON) $(OWN_ROOT)/tests/cases/tm2_fault.py $(OWN_OUT)/tm2_fault.gds
@@ -78,6 +84,7 @@ tm2-spacing-fault:
 	grep -q "FAIL 1 TM2.bR violations" $(OWN_OUT)/tm2_fault.log
 	@echo "tm2_spacing: fault caught"
 
+# two grid segments over their limit
 current-density-fault:
 	mkdir -p $(OWN_OUT)
 	! python3 $(OWN_ROOT)/scripts/current_density.py $(OWN_ROOT)/tests/cases/current_density_fault/VDD.current.csv \

@@ -1,12 +1,4 @@
 # Placed cells by unit and class
-#
-# openroad -no_init -no_splash -threads 1 -exit scripts/cell_breakdown.tcl
-#   CELL_BREAKDOWN_ODB      database (default: the flow's 3_place.odb)
-#   CELL_BREAKDOWN_OUT      folder for classes.tsv, units.tsv and report.txt
-#                           (default: build/cell_breakdown/place)
-#   CELL_BREAKDOWN_METRICS  the flow's metrics JSON of the same stage, whose standard-cell count must match
-# Fault case: make cell-breakdown-fault gives a missing database, the unplaced synthesis database and
-# the routed stage's count, and this script must fail on each.
 
 set root [file normalize [file dirname [info script]]/..]
 set results $root/build/flow/results/ihp-sg13g2/recife_sme/base

@@ -134,8 +134,8 @@ set western [expr {[$upper xMax] < ([$core xMin] + [$core xMax]) / 2}]
 verdict macro_ct_pair [expr {[$ct_bank0 getOrient] eq "R0" && [$ct_bank1 getOrient] eq "MX" && $facing && $centred && $aligned && $western}] \
   "ct_bank0 [$ct_bank0 getOrient] over ct_bank1 [$ct_bank1 getOrient], channel [format %.2f [um $channel_height]] um, west edge [format %.2f [um [$upper xMin]]] um"
 
-# Every register that a macro output drives lies within 50 um of the pin, the reach that the
-# plan derives from the SRAM read budget.
+# Every register that a macro output drives lies within 50 um of the pin. Its D pin and at most 9 fF
+# of wire then load the output, which keeps the SRAM read path within the budget taken at 28 fF.
 set reach 50.0
 set read_registers 0
 set far {}

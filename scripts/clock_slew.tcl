@@ -1,16 +1,4 @@
 # Clock tree slew at every corner and mode
-#
-# openroad -no_init -no_splash -exit scripts/clock_slew.tcl
-#   CLOCK_SLEW_ODB  database (default: the flow's 6_final.odb)
-#   CLOCK_SLEW_SPEF folder of CORNER.spef files (default: build/signoff_full/parasitics)
-#   CLOCK_SLEW_OUT  work folder (default: build/clock_slew)
-# Reads the slew at every pin of the clock tree (ports, buffers, gates and the clock pins of flops,
-# latches, clock gates and macros) at the slow, typical and fast corners in the func and shift modes,
-# one session each, against the clock-path transition limit that the SDCs set, and fails where a
-# pin is over it, where an SDC sets no limit for a clock, or where a session cannot run. Without sign-off's
-# SPEF it reads the database's own .spef, else extracts with OpenRCX, else estimates from placement.
-# Fault case: make clock-slew-fault swaps every clock buffer of the tree database for sg13g2_buf_1
-# (tests/cases/clock_slew_fault.tcl), and this script must then fail.
 
 set root [file normalize [file dirname [info script]]/..]
 set results $root/build/flow/results/ihp-sg13g2/recife_sme/base

@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
 # Power grid current density
-"""Holds each segment of the supply grid to the kit's DC current density limits (DCCURRENTDENSITY
-AVERAGE in the technology LEF: mA per um of width on a metal layer, mA per cut on a via layer).
-
-Currents come from analyze_power_grid's per-segment file (NET.current.csv, in amperes), as the
-sign-off run writes it under ir/. Widths and cut counts come from the special wiring of the same
-layout's DEF and, for segments inside the supply pins of cells and macros, from their LEFs. A via
-segment takes the nearest via of its cut layer, since the solver joins a via to nodes that can lie a
-few um away. A segment with an end outside every supply shape is judged at the layer's minimum width.
-
-Exits nonzero on a segment over its limit, a line that cannot be parsed, a via segment with no via
-nearby, or a missing file. Fault case: make current-density-fault runs it on
-tests/cases/current_density_fault (a small grid with one overloaded rail and one overloaded via).
-"""
 import argparse
 import csv
 import glob
@@ -34,7 +21,13 @@ def fail(message):
 
 root = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 pdk = os.environ.get("PDK_ROOT", "")
-parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+parser = argparse.ArgumentParser(
+    description="Check every segment of the supply grid against the kit's DC current density limits "
+                "(DCCURRENTDENSITY AVERAGE in the technology LEF, in mA per um of width or mA per cut). "
+                "Currents in amperes come from the NET.current.csv files that sign-off's IR analysis writes, "
+                "and widths and cut counts from the layout's DEF and the LEFs of the cells and macros. "
+                "Exits nonzero on a segment over its limit, an unparsed line, a via segment with no via "
+                "nearby or a missing file.")
 parser.add_argument("currents", nargs="*", help="NET.current.csv files; default: build/signoff_full/ir/*.current.csv")
 parser.add_argument("--def", dest="def_file", help="the layout's DEF; default: the sign-off run's layout/final.def, "
                     "else the flow's 6_final.def")

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
 # Window activity for every pin of the netlist
-"""Turns Verilator's SAIF of one window into a SAIF with an entry for every connected cell pin and port.
-
-Verilator counts T0 and DURATION from time 0, so the time before the window is taken out. It traces
-each net of the flat netlist once, and a few cells' own ports, while OpenSTA's read_saif takes only
-pins, so each net's activity is given to every pin on it.
-"""
 import re
 import sys
 from collections import defaultdict
@@ -39,6 +33,7 @@ for match in token.finditer(text):
     elif match.group(0) == "(NET":
         depth.append("net")
     elif match.group(2):
+        # Verilator counts T0 from time 0, so the time before the window is taken out.
         low, high, toggles = int(match.group(3)) - start, int(match.group(4)), int(match.group(5))
         if low < 0 or low + high != window:
             fail(f"T0 and T1 of {match.group(2)} do not cover the window")
@@ -111,7 +106,7 @@ def entry(name, durations):
     return f"({escape(name)} (T0 {low}) (T1 {high}) (TZ 0) (TX 0) (TB 0) (TC {toggles}))"
 
 
-# write a pin for every connection with a known net
+# OpenSTA's read_saif takes only pins, so each net's activity is written for every pin on it.
 by_instance = defaultdict(list)
 total = annotated = 0
 for net, members in connections.items():

@@ -93,7 +93,7 @@ echo "idle_power: building the workload simulation in Verilator"
 rm -rf "$out/obj"
 (cd "$root" && timeout 1800 verilator --binary --timing --trace-saif --trace-underscore -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --top-module power_tb -Mdir "$out/obj" --output-split 20000 "$out/trace.vlt" \
-  "$out/cells.v" tests/models/sg13g2_slgcp_1.v \
+  "$out/cells.v" tests/cases/sg13g2_slgcp_1.v \
   "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram_models/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$out/netlist.v" "$root/tb/recife_tb_pkg.sv" "$root/tb/recife_sme_tb.sv" "$root/tests/power/power_tb.sv" -o power) \

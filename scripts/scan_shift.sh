@@ -84,7 +84,7 @@ done
 # compile
 echo "scan_shift: compiling in Icarus"
 iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb \
-  "$out/cells.v" "$root/tests/models/sg13g2_slgcp_1.v" \
+  "$out/cells.v" "$root/tests/cases/sg13g2_slgcp_1.v" \
   "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram_models/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$netlist" "$root/tests/scan/scan_shift_tb.sv" > "$out/compile.log" 2>&1 \

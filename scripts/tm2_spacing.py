@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
 # TopMetal2 wide-line spacing (TM2.bR)
-"""Measures the kit's TM2.bR on a GDS: TopMetal2 lines at least 5 um apart where one of them is wider
-than 5 um and they run side by side for over 50 um. Layer numbers come from the kit's layer map.
-
-Exits nonzero on a violation, or when the GDS, the map or the top cell cannot be read.
-Fault case: make tm2-spacing-fault writes a small GDS from tests/cases/tm2_fault.py that holds one
-violating pair next to three pairs that pass, and this script must fail on it with one violation.
-"""
 import argparse
 import os
 import sys
@@ -28,7 +21,11 @@ def fail(message):
     sys.exit(1)
 
 
-parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+parser = argparse.ArgumentParser(
+    description="Check the kit's rule TM2.bR on a GDS. TopMetal2 lines must lie at least 5 um apart where one "
+                "of them is wider than 5 um and they run side by side for over 50 um. Layer numbers come from "
+                "the kit's layer map. Exits nonzero on a violation, or when the GDS, the map or the top cell "
+                "cannot be read.")
 root = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 parser.add_argument("gds", nargs="?", default=os.path.join(root, "build/flow/results/ihp-sg13g2/recife_sme/base/6_final.gds"))
 parser.add_argument("--top", help="top cell; default: the only top cell")

@@ -7,8 +7,9 @@ create_clock -name apb_pclk -period 20.0 [get_ports apb_pclk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Clock-path transition, from the clock tree budget in the plan: 0.2 ns at the slow corner
-# keeps every tree pin near 0.14 ns at the typical one.
+# Hold the clock-path transition to 0.20 ns, the clock slew at which the SRAM read budget takes the
+# macros' clock-to-output. At the slow corner this keeps every tree pin near 0.14 ns at the typical
+# one, under the 0.15 ns that sign-off allows there.
 set_max_transition -clock_path 0.20 [get_clocks clk]
 set_max_transition -clock_path 0.20 [get_clocks apb_pclk]
 

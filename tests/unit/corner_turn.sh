@@ -1,22 +1,18 @@
 #!/usr/bin/env bash
 # Corner-turn unit testbench
-set -euo pipefail
-cd "$(dirname "$0")/../.."
+source "$(dirname "$0")/common.sh"
 
 build=${BUILD_DIR:-build/unit_corner_turn}
 seed=${SEED:-1}
+
+# one wrong expected value on request
 inject=0
 if [ "${1:-}" = "--inject-error" ]; then
   inject=1
 fi
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-for file in model/recife_model.py "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-            "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
-  if [ ! -f "$file" ]; then
-    echo "corner_turn: FAIL, missing $file"
-    exit 1
-  fi
-done
+
+sram="$(pdk_verilog sg13g2_sram)"
+require_files model/recife_model.py "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
 mkdir -p "$build"
 echo "corner_turn: seed $seed"
@@ -63,22 +59,16 @@ PYTHON
 
 # build
 echo "corner_turn: building with Verilator"
-verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --top-module corner_turn_tb -Mdir "$build/obj" -o corner_turn_tb \
+build_step "$build/build.log" "(build)" verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint \
+  -Wno-style -DFUNCTIONAL --top-module corner_turn_tb -Mdir "$build/obj" -o corner_turn_tb \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   ${RTL_DIR:-rtl}/recife_pkg.sv ${RTL_DIR:-rtl}/sram_1p_256x32.sv ${RTL_DIR:-rtl}/corner_turn.sv \
-  tb/unit/corner_turn_tb.sv > "$build/build.log" 2>&1 || {
-  tail -20 "$build/build.log"
-  echo "corner_turn: FAIL, build"
-  exit 1
-}
+  tb/unit/corner_turn_tb.sv
 
 # run
 log="$build/run.log"
 echo "corner_turn: running"
-"$build/obj/corner_turn_tb" +vectors="$build/vectors.txt" +seed="$seed" > "$log" 2>&1 || true
-grep -E "^(ERROR|corner_turn_tb:)" "$log" | head -16
-if grep -q "^PASS corner_turn_tb" "$log" && ! grep -qE "^(ERROR|FAIL)" "$log"; then
+if run_case "$log" 16 "$build/obj/corner_turn_tb" +vectors="$build/vectors.txt" +seed="$seed"; then
   echo "corner_turn: PASS"
 else
   echo "corner_turn: FAIL (log $log)"

@@ -1,14 +1,12 @@
 #!/usr/bin/env bash
 # FFT unit bench
-set -euo pipefail
+source "$(dirname "$0")/common.sh"
 
-root="$(cd "$(dirname "$0")/../.." && pwd)"
 out="$root/build/unit_fft64"
 model="${FFT64_MODEL:-$root/model/recife_model.py}"
 seed="${FFT64_SEED:-1}"
-sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+sram="$(pdk_verilog sg13g2_sram)"
 mkdir -p "$out"
-cd "$root"
 
 sources=(
   rtl/twiddle_rom.sv
@@ -25,10 +23,7 @@ sources=(
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
 
-if [ ! -f "$model" ]; then
-  echo "fft64: FAIL (no reference model at $model)"
-  exit 1
-fi
+require_files "$model"
 
 # write frames, gaps and expected outputs
 echo "fft64: writing vectors from $model, seed $seed"
@@ -163,19 +158,11 @@ frames="$(cat "$out/frames.txt")"
 
 # build
 echo "fft64: building with Verilator in $out/obj"
-verilator --binary --timing --assert -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-  --top-module fft64_tb --Mdir "$out/obj" -o fft64_tb -j 4 \
-  "${sources[@]}" > "$out/build.log" 2>&1 || {
-  tail -n 30 "$out/build.log"
-  echo "fft64: FAIL (build)"
-  exit 1
-}
+build_step "$out/build.log" "(build)" verilator --binary --timing --assert -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+  --top-module fft64_tb --Mdir "$out/obj" -o fft64_tb -j 4 "${sources[@]}"
 echo "fft64: building with Icarus"
-iverilog -g2012 -DFUNCTIONAL -s fft64_tb -o "$out/fft64_tb.vvp" "${sources[@]}" > "$out/icarus_build.log" 2>&1 || {
-  tail -n 30 "$out/icarus_build.log"
-  echo "fft64: FAIL (Icarus build)"
-  exit 1
-}
+build_step "$out/icarus_build.log" "(Icarus build)" iverilog -g2012 -DFUNCTIONAL -s fft64_tb -o "$out/fft64_tb.vvp" \
+  "${sources[@]}"
 
 plusargs=("+frames=$frames" "+stimulus=$out/stimulus.hex" "+schedule=$out/schedule.hex")
 
@@ -209,4 +196,4 @@ if ! passed "$out/icarus.log"; then
   exit 1
 fi
 
-echo "fft64: PASS"
+finish

@@ -1,24 +1,20 @@
 #!/usr/bin/env bash
 # Front-end chain testbench: sample port, whitener, corner turn and window together
-set -euo pipefail
-cd "$(dirname "$0")/../.."
+source "$(dirname "$0")/common.sh"
 
 multipliers=${WHITEN_MULTIPLIERS:-8}
 rtl_dir=${RTL_DIR:-rtl}
 build=${BUILD_DIR:-build/unit_front_end}
 seed=${SEED:-1}
+
+# one wrong expected value on request
 inject=""
 if [ "${1:-}" = "--inject-error" ]; then
   inject="+inject_error"
 fi
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-for file in model/recife_model.py "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-            "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
-  if [ ! -f "$file" ]; then
-    echo "front_end: FAIL, missing $file"
-    exit 1
-  fi
-done
+
+sram="$(pdk_verilog sg13g2_sram)"
+require_files model/recife_model.py "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
 mkdir -p "$build"
 echo "front_end: $multipliers multipliers, RTL from $rtl_dir, seed $seed"
@@ -69,24 +65,18 @@ PYTHON
 
 # build
 echo "front_end: building with Verilator"
-verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --top-module front_end_tb -GWHITEN_MULTIPLIERS="$multipliers" -Mdir "$build/obj" -o front_end_tb \
+build_step "$build/build.log" "(build)" verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint \
+  -Wno-style -DFUNCTIONAL --top-module front_end_tb -GWHITEN_MULTIPLIERS="$multipliers" -Mdir "$build/obj" -o front_end_tb \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$rtl_dir/recife_pkg.sv" "$rtl_dir/sram_1p_256x32.sv" "$rtl_dir/window_rom.sv" \
   "$rtl_dir/sample_in.sv" "$rtl_dir/whitener_adder.sv" "$rtl_dir/whitener_compressor.sv" "$rtl_dir/whitener_multiplier.sv" "$rtl_dir/whitener.sv" \
   "$rtl_dir/corner_turn.sv" "$rtl_dir/window_multiplier.sv" "$rtl_dir/window.sv" \
-  tb/unit/front_end_tb.sv > "$build/build.log" 2>&1 || {
-  tail -20 "$build/build.log"
-  echo "front_end: FAIL, build"
-  exit 1
-}
+  tb/unit/front_end_tb.sv
 
 # run
 log="$build/run.log"
 echo "front_end: running"
-"$build/obj/front_end_tb" +vectors="$build/vectors.txt" +seed="$seed" $inject > "$log" 2>&1 || true
-grep -E "^(ERROR|front_end_tb:)" "$log" | head -16
-if grep -q "^PASS front_end_tb" "$log" && ! grep -qE "^(ERROR|FAIL)" "$log"; then
+if run_case "$log" 16 "$build/obj/front_end_tb" +vectors="$build/vectors.txt" +seed="$seed" $inject; then
   echo "front_end: PASS"
 else
   echo "front_end: FAIL (log $log)"

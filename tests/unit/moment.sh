@@ -1,17 +1,23 @@
 #!/usr/bin/env bash
 # Moment unit bench, fed through the periodogram
-# Usage: tests/unit/moment.sh [--wrong-expectation]
-set -euo pipefail
+source "$(dirname "$0")/common.sh"
 
-root="$(cd "$(dirname "$0")/../.." && pwd)"
 out="$root/build/unit_moment"
-sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+sram="$(pdk_verilog sg13g2_sram)"
+
+# one wrong expected value on request
 wrong=0
 if [ "${1:-}" = "--wrong-expectation" ]; then
   wrong=1
 fi
+
+sources=(
+  rtl/recife_pkg.sv rtl/sram_2p_256x32.sv rtl/psd_carry_save.sv rtl/psd_power.sv rtl/periodogram.sv
+  rtl/moment_divider.sv rtl/moment_sqrt.sv rtl/moment_square.sv rtl/moment_encode.sv rtl/moment.sv
+  tb/unit/moment_tb.sv
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+)
 mkdir -p "$out/vectors"
-cd "$root"
 
 echo "moment: writing vectors from the reference model"
 python3 - "$out/vectors" "$wrong" <<'EOF'
@@ -131,54 +137,23 @@ EOF
 gates="$(cat "$out/vectors/gates")"
 
 echo "moment: compiling in $out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --top-module moment_tb -Mdir "$out/obj" -o moment_tb \
-  rtl/recife_pkg.sv rtl/sram_2p_256x32.sv rtl/psd_carry_save.sv rtl/psd_power.sv rtl/periodogram.sv \
-  rtl/moment_divider.sv rtl/moment_sqrt.sv rtl/moment_square.sv rtl/moment_encode.sv rtl/moment.sv \
-  tb/unit/moment_tb.sv \
-  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  > "$out/compile.log" 2>&1 || {
-  tail -n 30 "$out/compile.log"
-  echo "moment: FAIL (compile)"
-  exit 1
-}
+build_step "$out/compile.log" "(compile)" verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --top-module moment_tb -Mdir "$out/obj" -o moment_tb "${sources[@]}"
 
-status=0
+hidden="received"
 for run in "1 0 -1" "2 1 -1" "3 2 -1" "4 0 40"; do
   set -- $run
-  log="$out/run_$1.log"
   echo "moment: running seed $1, stall mode $2, reset at gate $3"
-  "$out/obj/moment_tb" "+vectors=$out/vectors" "+gates=$gates" "+seed=$1" "+stall=$2" \
-    "+reset_gate=$3" > "$log" 2>&1 || true
-  grep -E "^(step|FAIL|PASS|[0-9]+ checks)" "$log" | grep -v "words received" | head -n 20 || true
-  if grep -q "FAIL" "$log" || ! grep -q "^PASS" "$log"; then
-    echo "moment: FAIL (seed $1, log $log)"
-    status=1
-  fi
+  simulate "seed $1" "$out/run_$1.log" "$out/obj/moment_tb" "+vectors=$out/vectors" "+gates=$gates" "+seed=$1" \
+    "+stall=$2" "+reset_gate=$3"
 done
 
 # four-state run: no unknown may reach a check
 echo "moment: compiling for Icarus"
-iverilog -g2012 -DFUNCTIONAL -o "$out/moment_tb.vvp" -s moment_tb \
-  rtl/recife_pkg.sv rtl/sram_2p_256x32.sv rtl/psd_carry_save.sv rtl/psd_power.sv rtl/periodogram.sv \
-  rtl/moment_divider.sv rtl/moment_sqrt.sv rtl/moment_square.sv rtl/moment_encode.sv rtl/moment.sv \
-  tb/unit/moment_tb.sv \
-  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  > "$out/icarus_compile.log" 2>&1 || {
-  grep -v "sorry:" "$out/icarus_compile.log" | tail -n 30
-  echo "moment: FAIL (Icarus compile)"
-  exit 1
-}
-log="$out/run_icarus.log"
+build_step "$out/icarus_compile.log" "(Icarus compile)" iverilog -g2012 -DFUNCTIONAL -o "$out/moment_tb.vvp" -s moment_tb \
+  "${sources[@]}"
 echo "moment: running four-state with Icarus"
-vvp -n "$out/moment_tb.vvp" "+vectors=$out/vectors" "+gates=60" "+seed=5" "+stall=1" "+reset_gate=30" > "$log" 2>&1 || true
-grep -E "^(step|FAIL|PASS|[0-9]+ checks)" "$log" | grep -v "received\|drained" | head -n 20 || true
-if grep -q "FAIL" "$log" || ! grep -q "^PASS" "$log"; then
-  echo "moment: FAIL (Icarus, log $log)"
-  status=1
-fi
+simulate Icarus "$out/run_icarus.log" vvp -n "$out/moment_tb.vvp" "+vectors=$out/vectors" "+gates=60" "+seed=5" \
+  "+stall=1" "+reset_gate=30"
 
-if [ "$status" -ne 0 ]; then
-  exit 1
-fi
-echo "moment: PASS"
+finish

@@ -1,17 +1,22 @@
 #!/usr/bin/env bash
 # Periodogram unit bench
-# Usage: tests/unit/periodogram.sh [--wrong-expectation]
-set -euo pipefail
+source "$(dirname "$0")/common.sh"
 
-root="$(cd "$(dirname "$0")/../.." && pwd)"
 out="$root/build/unit_periodogram"
-sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+sram="$(pdk_verilog sg13g2_sram)"
+
+# one wrong expected value on request
 wrong=0
 if [ "${1:-}" = "--wrong-expectation" ]; then
   wrong=1
 fi
+
+sources=(
+  rtl/recife_pkg.sv rtl/sram_2p_256x32.sv rtl/psd_carry_save.sv rtl/psd_power.sv rtl/periodogram.sv
+  tb/unit/periodogram_tb.sv
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+)
 mkdir -p "$out/vectors"
-cd "$root"
 
 echo "periodogram: writing vectors from the reference model"
 python3 - "$out/vectors" "$wrong" <<'EOF'
@@ -78,54 +83,23 @@ EOF
 gates="$(cat "$out/vectors/gates")"
 
 echo "periodogram: compiling in $out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --top-module periodogram_tb -Mdir "$out/obj" -o periodogram_tb \
-  rtl/recife_pkg.sv rtl/sram_2p_256x32.sv rtl/psd_carry_save.sv rtl/psd_power.sv rtl/periodogram.sv \
-  tb/unit/periodogram_tb.sv \
-  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  > "$out/compile.log" 2>&1 || {
-  tail -n 30 "$out/compile.log"
-  echo "periodogram: FAIL (compile)"
-  exit 1
-}
+build_step "$out/compile.log" "(compile)" verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --top-module periodogram_tb -Mdir "$out/obj" -o periodogram_tb "${sources[@]}"
 
-status=0
 for run in "1 -1" "2 -1" "3 20"; do
   set -- $run
-  seed="$1"
-  reset_gate="$2"
-  log="$out/run_$seed.log"
-  echo "periodogram: running seed $seed, reset at gate $reset_gate"
-  "$out/obj/periodogram_tb" "+vectors=$out/vectors" "+gates=$gates" "+seed=$seed" \
-    "+reset_gate=$reset_gate" > "$log" 2>&1 || true
-  grep -E "^(step|FAIL|PASS|[0-9]+ checks)" "$log" | head -n 20 || true
-  if grep -q "FAIL" "$log" || ! grep -q "^PASS" "$log"; then
-    echo "periodogram: FAIL (seed $seed, log $log)"
-    status=1
-  fi
+  echo "periodogram: running seed $1, reset at gate $2"
+  simulate "seed $1" "$out/run_$1.log" "$out/obj/periodogram_tb" "+vectors=$out/vectors" "+gates=$gates" \
+    "+seed=$1" "+reset_gate=$2"
 done
 
 # four-state run: no unknown may reach a check
 echo "periodogram: compiling for Icarus"
-iverilog -g2012 -DFUNCTIONAL -o "$out/periodogram_tb.vvp" -s periodogram_tb \
-  rtl/recife_pkg.sv rtl/sram_2p_256x32.sv rtl/psd_carry_save.sv rtl/psd_power.sv rtl/periodogram.sv \
-  tb/unit/periodogram_tb.sv \
-  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  > "$out/icarus_compile.log" 2>&1 || {
-  grep -v "sorry:" "$out/icarus_compile.log" | tail -n 30
-  echo "periodogram: FAIL (Icarus compile)"
-  exit 1
-}
-log="$out/run_icarus.log"
+build_step "$out/icarus_compile.log" "(Icarus compile)" iverilog -g2012 -DFUNCTIONAL -o "$out/periodogram_tb.vvp" \
+  -s periodogram_tb "${sources[@]}"
 echo "periodogram: running four-state with Icarus"
-vvp -n "$out/periodogram_tb.vvp" "+vectors=$out/vectors" "+gates=$gates" "+seed=5" "+reset_gate=12" > "$log" 2>&1 || true
-grep -E "^(step|FAIL|PASS|[0-9]+ checks)" "$log" | grep -v "received\|drained" | head -n 20 || true
-if grep -q "FAIL" "$log" || ! grep -q "^PASS" "$log"; then
-  echo "periodogram: FAIL (Icarus, log $log)"
-  status=1
-fi
+hidden="drained"
+simulate Icarus "$out/run_icarus.log" vvp -n "$out/periodogram_tb.vvp" "+vectors=$out/vectors" "+gates=$gates" \
+  "+seed=5" "+reset_gate=12"
 
-if [ "$status" -ne 0 ]; then
-  exit 1
-fi
-echo "periodogram: PASS"
+finish

@@ -1,21 +1,19 @@
 #!/usr/bin/env bash
 # Whitener unit testbench
-set -euo pipefail
-cd "$(dirname "$0")/../.."
+source "$(dirname "$0")/common.sh"
 
 multipliers=${WHITEN_MULTIPLIERS:-8}
 rtl_dir=${RTL_DIR:-rtl}
 build=${BUILD_DIR:-build/unit_whitener}
 seed=${SEED:-1}
+
+# one wrong expected value on request
 inject=0
 if [ "${1:-}" = "--inject-error" ]; then
   inject=1
 fi
 
-if [ ! -f model/recife_model.py ]; then
-  echo "whitener: FAIL, no reference model (model/recife_model.py)"
-  exit 1
-fi
+require_files model/recife_model.py
 
 mkdir -p "$build"
 echo "whitener: $multipliers multipliers, RTL from $rtl_dir, seed $seed"
@@ -69,33 +67,15 @@ PYTHON
 
 # build
 echo "whitener: building with Verilator"
-verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module whitener_tb -GWHITEN_MULTIPLIERS="$multipliers" \
-  -Mdir "$build/obj" -o whitener_tb \
+build_step "$build/build.log" "(build)" verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint \
+  -Wno-style --top-module whitener_tb -GWHITEN_MULTIPLIERS="$multipliers" -Mdir "$build/obj" -o whitener_tb \
   "$rtl_dir/recife_pkg.sv" "$rtl_dir/whitener_adder.sv" "$rtl_dir/whitener_compressor.sv" "$rtl_dir/whitener_multiplier.sv" "$rtl_dir/whitener.sv" \
-  tb/unit/whitener_tb.sv > "$build/build.log" 2>&1 || {
-  tail -20 "$build/build.log"
-  echo "whitener: FAIL, build"
-  exit 1
-}
+  tb/unit/whitener_tb.sv
 
 # run with and without gaps
-status=0
 for gaps in 0 15; do
-  log="$build/run_gaps$gaps.log"
-  echo "whitener: running, gaps $gaps%"
-  "$build/obj/whitener_tb" +vectors="$build/vectors.txt" +gap_percent="$gaps" +seed="$seed" > "$log" 2>&1 || true
-  grep -E "^(ERROR|whitener_tb:)" "$log" | head -12
-  if grep -q "^PASS whitener_tb" "$log" && ! grep -qE "^(ERROR|FAIL)" "$log"; then
-    echo "whitener: gaps $gaps% passed"
-  else
-    echo "whitener: gaps $gaps% FAILED (log $log)"
-    status=1
-  fi
+  simulate_case "gaps $gaps%" "$build/run_gaps$gaps.log" "$build/obj/whitener_tb" +vectors="$build/vectors.txt" \
+    +gap_percent="$gaps" +seed="$seed"
 done
 
-if [ $status -ne 0 ]; then
-  echo "whitener: FAIL"
-  exit 1
-fi
-echo "whitener: PASS"
+finish

@@ -1,18 +1,17 @@
 #!/usr/bin/env bash
 # Window unit testbench
-set -euo pipefail
-cd "$(dirname "$0")/../.."
+source "$(dirname "$0")/common.sh"
 
 build=${BUILD_DIR:-build/unit_window}
 seed=${SEED:-1}
+
+# one wrong expected value on request
 inject=0
 if [ "${1:-}" = "--inject-error" ]; then
   inject=1
 fi
-if [ ! -f model/recife_model.py ]; then
-  echo "window: FAIL, no reference model (model/recife_model.py)"
-  exit 1
-fi
+
+require_files model/recife_model.py
 
 mkdir -p "$build"
 echo "window: seed $seed"
@@ -54,32 +53,15 @@ PYTHON
 
 # build
 echo "window: building with Verilator"
-verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module window_tb -Mdir "$build/obj" -o window_tb \
+build_step "$build/build.log" "(build)" verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint \
+  -Wno-style --top-module window_tb -Mdir "$build/obj" -o window_tb \
   rtl/window_rom.sv rtl/whitener_compressor.sv rtl/window_multiplier.sv rtl/window.sv \
-  tb/unit/window_tb.sv > "$build/build.log" 2>&1 || {
-  tail -20 "$build/build.log"
-  echo "window: FAIL, build"
-  exit 1
-}
+  tb/unit/window_tb.sv
 
 # run with and without gaps
-status=0
 for gaps in 0 20; do
-  log="$build/run_gaps$gaps.log"
-  echo "window: running, gaps $gaps%"
-  "$build/obj/window_tb" +vectors="$build/vectors.txt" +gap_percent="$gaps" +seed="$seed" > "$log" 2>&1 || true
-  grep -E "^(ERROR|window_tb:)" "$log" | head -12
-  if grep -q "^PASS window_tb" "$log" && ! grep -qE "^(ERROR|FAIL)" "$log"; then
-    echo "window: gaps $gaps% passed"
-  else
-    echo "window: gaps $gaps% FAILED (log $log)"
-    status=1
-  fi
+  simulate_case "gaps $gaps%" "$build/run_gaps$gaps.log" "$build/obj/window_tb" +vectors="$build/vectors.txt" \
+    +gap_percent="$gaps" +seed="$seed"
 done
 
-if [ $status -ne 0 ]; then
-  echo "window: FAIL"
-  exit 1
-fi
-echo "window: PASS"
+finish
