@@ -224,9 +224,15 @@ Twelve units below the top level, from the APB register file to the FFT and the 
 their own benches in ``tb/unit/`` and a runner each in ``tests/unit/`` (``tests/unit/fft64.sh`` runs
 ``tb/unit/fft64_tb.sv``). A runner builds its unit with Verilator or Icarus and the kit's cell or SRAM
 models, writes its vectors from the reference model where the unit has one, runs a few seeds and ends
-with ``PASS`` or ``FAIL``. ``make unit`` runs all twelve in turn,
-keeps each log in ``build/NAME.unit.log`` and stops at the first failure. The unit benches are not
-part of ``make signoff`` or ``make ci``, and no run record shows them passing on the current RTL.
+with ``PASS`` or ``FAIL``. ``make unit`` runs all twelve in turn and keeps each log in
+``build/NAME.unit.log``. ``make unit-faults`` runs eight of the runners with one wrong expected value
+each and requires every one to fail. Both run in ``make ci``.
+
+The window bench failed from the ROM trimming of beb3d13 until its vectors were corrected. It fed
+the window unit the reserved code 3, which the sample port replaces with code 0 before the unit, and
+whose table the ROM no longer holds, so the unit returned zeros where the bench expected table 0.
+The bench now feeds codes 0 to 2 only. Code 3 is covered at the top level by the framing case, where
+the sample port maps it to table 0 and sets the reserved-window status bit.
 
 Coverage
 --------

@@ -80,6 +80,8 @@ ci: $(BUILD)
 	$(MAKE) cases-check
 	$(MAKE) model-check
 	$(MAKE) xcheck
+	$(MAKE) unit
+	$(MAKE) unit-faults
 	$(MAKE) signoff-ci
 	$(MAKE) flow-ci
 	$(MAKE) place
