@@ -79,14 +79,24 @@ The test command is `.ci/run`, which installs what the machine lacks and runs `m
 
 | Target | What it does |
 |---|---|
-| `make ci` | case and model checks, four-state reset check, `signoff --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks and on to detailed placement, `signoff --early` and the floorplan check on the placed database |
+| `make ci` | case and model checks, four-state reset check, the unit benches and their faults, `signoff --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks and on to detailed placement, `signoff --early` and the floorplan check on the placed database |
 | `make bench` | the top-level testbench as sign-off runs it |
-| `make unit` | every unit bench |
+| `make unit` | every unit bench (also in `make ci`) |
 | `make whitener-regression` | the short regression at each legal `WHITEN_MULTIPLIERS` |
 | `make place` | the flow through detailed placement |
 | `make views` | the hand-off views from the routed database (`FINAL_ODB`), into `build/views/` |
 | `make views-check` | each view against that database; `make views-check-faults` shows it failing on damaged copies |
 | `make eco` | the post-route repair stage on sign-off's extraction, into the `final` variant that sign-off reads |
 | `make signoff` | every stage from a clean checkout to GDS, the post-route repair, `signoff run`, and the project's own checks |
+| `make own-checks` | scan shift, idle power, clock-tree slew, TopMetal2 spacing and grid current density on the signed-off layout |
+| `make clock-report` | skew, insertion delay and SRAM clock lead at the slow and fast corners on the clock-tree database; `make clock-lead` gives the same on the signed-off layout with sign-off's parasitics |
+| `make rc-correlation` | total wire capacitance and worst setup slack, global route against sign-off's extraction at the slow corner |
+| `make stage-margins` | each stage's setup slack, less its margin, against sign-off's slow-corner slack |
+| `make rc-fit` | fits the layer RC in `flow/layer_rc.tcl` to the nominal extraction of the routed block |
+| `make net-correlation` | the worst paths net by net, global route against sign-off's extraction at the slow corner |
+| `make power-sources` | writes the IR check's supply feed points into the sign-off configuration, from the grid's TopMetal1 pins |
+| `make layout-image` | a small picture of the placed design; `make layout-image-routed` for the routed one |
+| `make unit-faults` | each of eight unit bench runners with one wrong expected value; each must fail and report that value |
+| `make faults` | every fault target in turn (flow CI, floorplan, the five own checks, correlation, net correlation, cell breakdown, views, unit benches); it goes on past a failure and lists the targets that failed |
 
 `build/` holds every product and is never committed.
