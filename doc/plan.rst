@@ -724,8 +724,9 @@ The tree is built to these budgets at the slow corner, where they bind:
      - The SRAM read budget (design review, R7) takes the macro's clock-to-output at a 0.2 ns clock
        slew. The tree's slow-to-typical slew ratio is about 1.47 (0.255 and 0.173 ns on the same pin
        in the first full pass, figures not repeated on the clean run), so 0.20 ns at the slow corner
-       keeps every pin near 0.14 ns at the typical one, under the 0.15 ns that sign-off allows there.
-       The SDC sets it for both clocks.
+       keeps the registers' clock pins under the 0.15 ns that sign-off allows at the typical one. On
+       the clean run of 3b440fd the worst register clock pin read 138.8 ps at the typical corner,
+       and the worst tree pin, a buffer input, 154.7 ps. The SDC sets it for both clocks.
    * - branch balance of the core clock
      - mean arrivals within 0.08 ns, half a balancing buffer
      - The gated branches and the free-running one exchange data every cycle (the skid buffer, the
