@@ -695,11 +695,14 @@ post-route repair, and the stages read -1.185 ns at synthesis (no wires), -0.013
 sign-off to sign-off. In run ``r3`` the post-route repair had lifted the final slack to +0.260 ns
 from -0.298 ns, so margins taken from it were negative and did not hold on the clean run.
 
-Placement, the tree and global routing each repair setup to their own margin (+0.10, +0.16 and
-+0.17 ns), so that a stage that ends short of its margin shows where sign-off will miss. Synthesis
-has no repair, and its margin only predicts. Hold repair after the tree keeps the flow's 0.05 ns
-setup margin as its guard, while the stock repair after global routing guards hold buffers with the
-stage's own margin. ``make stage-margins`` checks the four margins on each run.
+Every stage repairs to the flow's 0.05 ns, and the margins only predict sign-off. The clean run of
+ec1ee6d repaired placement, the tree and global routing to the margins themselves (run record
+"Sign-off from a clean checkout", section Margins as repair targets). Its global-route slack rose to
++0.198 ns, but sign-off read +0.029 ns against +0.040 ns without. All four margins held there, from
+1 to 238 ps under sign-off, but the global-route estimate lay 169 ps above sign-off, past the 150 ps
+that the layer RC correlation allows. The path that binds at sign-off (``u_whitener.wht_data[10]``)
+was estimated 0.43 ns better than it was extracted, so repairing the estimate to a higher target
+missed it. ``make stage-margins`` checks the four margins on each run.
 
 Clock tree and gating
 ---------------------

@@ -98,8 +98,8 @@ export SETUP_SLACK_MARGIN = 0.05
 
 # Each stage's setup slack less its margin should lie within 300 ps under sign-off's slow-corner
 # figure. The margins come from the clean run of 3b440fd (Recife-SME specification, Timing margins).
-# Placement, the tree and global routing repair setup to their own margin, and make
-# stage-margins checks all four on every run.
+# They predict sign-off, and make stage-margins checks them on every run; every stage repairs to
+# SETUP_SLACK_MARGIN.
 export RECIFE_SETUP_MARGIN_SYNTH = -1.08
 export RECIFE_SETUP_MARGIN_PLACE = 0.10
 export RECIFE_SETUP_MARGIN_CTS = 0.16
@@ -126,5 +126,4 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Long nets on the worst paths go up to Metal4 and Metal5, where the resistance is lower.
 export ENABLE_RESISTANCE_AWARE = 1
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 10 -verbose

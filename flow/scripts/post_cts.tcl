@@ -282,12 +282,8 @@ foreach inst [$block getInsts] {
 global_connect
 estimate_parasitics -placement
 
-# Repair setup first, to the tree stage's margin and with every buffer allowed. Hold repair
-# keeps the flow's own setup margin as its guard.
-set hold_guard $::env(SETUP_SLACK_MARGIN)
-set ::env(SETUP_SLACK_MARGIN) $::env(RECIFE_SETUP_MARGIN_CTS)
+# setup first, with every buffer allowed
 repair_timing_helper -setup
-set ::env(SETUP_SLACK_MARGIN) $hold_guard
 
 # Hold repair uses only the platform's hold cells; the delay cells are freed for it alone.
 set hold_cells $::env(HOLD_BUF_LIST)

@@ -5,10 +5,9 @@
 estimate_parasitics -placement
 repair_design -max_wire_length 300 -match_cell_footprint
 
-# The stock flow waits for the clock tree to repair timing; repairing here to the placement
-# stage's margin lets the tree start from a design that can close.
+# The stock flow waits for the clock tree to repair timing; repairing here keeps the
+# placed slack near its target, so that the tree starts from a design that can close.
 estimate_parasitics -placement
-set ::env(SETUP_SLACK_MARGIN) $::env(RECIFE_SETUP_MARGIN_PLACE)
 repair_timing_helper -setup -skip_last_gasp
 report_worst_slack -max -digits 3
 report_tns -digits 3
