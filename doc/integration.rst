@@ -8,12 +8,12 @@ TopMetal2 straps, drive its two clocks and two resets, and time its ports with t
 ``make views`` writes. The ports and registers are specified in the interface document, and the
 floorplan, grid and clock tree in the floorplan document.
 
-The block reached SIGNOFF PASS from one ``make signoff`` on a clean checkout of 88a9df5, which
-reproduced the layout of the clean run of 3b440fd, and every figure below comes from that earlier
-run unless it says otherwise (run record "Sign-off from a clean checkout"). Figures marked
-*estimate* rest on the typical corner alone or on the SRAMs' abstract views. The views and their
-check are recorded in the run record "Hand-off views of the clean run of 3b440fd". Targets come from
-the specification and are final.
+The block is signed off from one ``make signoff`` on a clean checkout of f97b15a, which rebuilt the
+layout of the clean runs of 3b440fd and 88a9df5 (run record "Sign-off from a clean checkout"). The
+clock and timing model figures come from the views of the run of f97b15a, and the other figures from
+the clean run of 3b440fd, on the same layout, unless they say otherwise. Figures marked *estimate*
+rest on the typical corner alone or on the SRAMs' abstract views. The views and their check are
+recorded in the run record "Hand-off views". Targets come from the specification and are final.
 
 Outline and pins
 ----------------
@@ -128,9 +128,10 @@ moved up the tree on purpose, so that each macro is clocked at least 0.2 ns befo
 registers, and they set the smallest insertion delay of ``clk``. The leads are 0.601 to 0.698 ns at
 the slow corner and 0.265 to 0.320 ns at the fast one (``make clock-lead``). The port budgets count
 from the mean clock arrival at the block's registers. The table gives the insertion delay that the
-timing model carries (its clock tree path arcs, rising edge), the spread of clock arrival at the
-registers and clock gates on port paths, and the mean arrival as sign-off measures it, all without
-OCV derate. The last column is sign-off's skew of the port registers against that mean, which may be
+timing model carries (its clock tree path arcs, rising edge) and the spread of clock arrival at the
+registers and clock gates on port paths, both from the clock pin with no driving cell, and the mean
+arrival as sign-off measures it, with the constraints' ``sg13g2_buf_4`` at the clock pin (about
+40 ps more at the slow corner). None of them has OCV derate. The last column is sign-off's skew of the port registers against that mean, which may be
 at most 0.5 ns for ``clk`` and 0.6 ns for ``apb_pclk``.
 
 .. list-table::
@@ -145,43 +146,43 @@ at most 0.5 ns for ``clk`` and 0.6 ns for ``apb_pclk``.
      - Port skew (ns)
    * - ``clk``
      - slow
-     - 1.854 to 2.802
-     - 2.591 to 2.802
+     - 1.815 to 2.763
+     - 2.552 to 2.763
      - 2.607
      - 0.0109
      - 0.194
    * - ``clk``
      - typical
-     - 1.171 to 1.791
-     - 1.646 to 1.791
+     - 1.148 to 1.769
+     - 1.624 to 1.768
      - 1.660
      - 0.0111
      - 0.131
    * - ``clk``
      - fast
-     - 0.799 to 1.252
-     - 1.133 to 1.252
+     - 0.786 to 1.239
+     - 1.120 to 1.239
      - 1.148
      - 0.0115
      - 0.104
    * - ``apb_pclk``
      - slow
-     - 1.014 to 1.158
-     - 0.372 to 1.152
+     - 0.975 to 1.119
+     - 0.333 to 1.113
      - 1.127
      - 0.0110
      - 0.026
    * - ``apb_pclk``
      - typical
-     - 0.643 to 0.738
-     - 0.235 to 0.732
+     - 0.620 to 0.715
+     - 0.212 to 0.709
      - 0.716
      - 0.0113
      - 0.016
    * - ``apb_pclk``
      - fast
-     - 0.445 to 0.507
-     - 0.161 to 0.502
+     - 0.432 to 0.494
+     - 0.147 to 0.488
      - 0.491
      - 0.0116
      - 0.010
@@ -248,29 +249,29 @@ arrive after that edge. Clock to output is taken at the 20 fF load.
      - Clock to output, slow
      - Clock to output, fast
    * - sample stream
-     - -1.268
-     - 1.999
-     - 0.918
-     - 3.938
-     - 1.668
-   * - moment stream
-     - 0.373
-     - 1.828
-     - 0.850
-     - 4.072
-     - 1.716
-   * - APB
-     - 0.546
-     - 0.771
-     - 0.348
-     - 2.183
-     - 0.881
-   * - scan
-     - -0.547
-     - 1.974
+     - -1.254
+     - 1.983
      - 0.911
-     - 3.983
-     - 1.699
+     - 3.900
+     - 1.655
+   * - moment stream
+     - 0.277
+     - 1.902
+     - 0.870
+     - 4.033
+     - 1.702
+   * - APB
+     - 0.535
+     - 0.794
+     - 0.353
+     - 2.143
+     - 0.867
+   * - scan
+     - -0.531
+     - 1.959
+     - 0.904
+     - 3.945
+     - 1.686
 
 Timed with the SDC, netlist and SPEF views, the block reads a worst setup slack of +0.040 ns and a
 worst hold slack of +0.026 ns over the three corners in the functional mode, the same as sign-off.
@@ -375,7 +376,7 @@ Hand-off views
 ``make views`` writes the views into ``build/views/`` from the database named by ``FINAL_ODB``, the
 ``6_final.odb`` of the post-route repair variant (``ECO_VARIANT``, by default ``final``). The views
 are built, never committed, and the figures in these notes are those of the views that ``make
-signoff`` built in the clean run of 3b440fd. The standard cells are timed with the run-time
+signoff`` built in the clean run of f97b15a. The standard cells are timed with the run-time
 platform's Liberty, which is the one the flow and sign-off use. The kit's ``libs.ref`` holds a later
 revision, which timed the first pass's repaired database (``eco2``) 0.13 ns worse on its worst path.
 It has not been compared on the clean run.
@@ -423,7 +424,9 @@ model:
 
 * The model has no OCV derate, because ``write_timing_model`` sets the constraints' derates aside.
   Apply your own derate to the block's instance.
-* The input arcs assume each input driven like ``sg13g2_buf_4``.
+* The model is written without the constraints' driving cells, so its arcs start at the block's
+  pins with an ideal input transition. Your timer adds your own drivers' delay and transition, and
+  the clock pin's driver is not counted twice in every arc.
 * The clock-to-output tables are indexed by the total capacitance of your net. Each output pin's own
   capacitance in the model is the block's internal wire from its output buffer to the pin, and your
   timer adds it to the net.

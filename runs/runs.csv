@@ -28,3 +28,5 @@ signoff_r3_pass,frozen RTL,sign-off,0.2597,0.000,0.0457,0,0,887227,62702,SIGNOFF
 clean_3b440fd,frozen RTL,sign-off,0.040,0.000,0.026,0,0,899783,63581,make signoff from a clean checkout: the repair stage found nothing to repair; sign-off failed only on stale pending rows and the missing record
 record_3b440fd,frozen RTL,sign-off,0.040,0.000,0.026,0,0,899783,63581,SIGNOFF PASS with --record on the same database; figures in runs/signoff.csv
 clean_88a9df5,frozen RTL,sign-off,0.040,0.000,0.026,0,0,899783,63581,make signoff from a clean checkout: SIGNOFF PASS with the recorded figures; same layout as the clean run of 3b440fd
+clean_f97b15a,frozen RTL,sign-off,0.040,0.000,0.026,0,0,899783,63581,make signoff from a clean checkout: every step passed (SIGNOFF PASS and every own check with the stage margins); same layout as the clean run of 3b440fd; 2 h 08 min
+clean_ec1ee6d,frozen RTL,sign-off,0.029,0.000,0.028,0,0,899643,63563,stages repaired to their margins: sign-off passed its checks but record (excepted endpoints 12740 against 12744); layer RC slack correlation failed at 169 ps; every stage margin held; flow reverted

@@ -39,7 +39,10 @@ Flow
      - no slew or capacitance miss, so no repair round: ``eco: clean after 0 rounds of repair``
 
 The global-route estimate (+0.063 ns) and the extraction (+0.040 ns) of the same layout are 23 ps
-apart at the slow corner.
+apart at the slow corner. The stage figures in the table are the flow's own reports, timed with the
+flow's SDC (``scan_en`` free) right after each stage's repair. ``make stage-margins`` times the
+stage databases with sign-off's functional SDC instead, and reads -0.013 ns after placement and
++0.054 ns after the tree for the same layout.
 
 Sign-off
 --------
@@ -125,3 +128,109 @@ The whole command took 2 h 09 min and ended::
 
    signoff: failed: stage-margins
    make signoff elapsed 2:09:15
+
+Third clean checkout
+--------------------
+
+``make signoff`` from a fresh clone of f97b15a (``make signoff FLOW_CPUS=0-6 NUM_CORES=7
+SIGNOFF_CORES=7 CORRELATION_CPUS=0-6``) is the run that the block is signed off and released from.
+That commit holds the margins derived from the clean run of 3b440fd as predictors, with every stage
+still repairing to 0.05 ns, and writes the timing models without the SDC's driving cells. The flow
+rebuilt the same layout once more: the repair stage read ``eco: round 1 extracted, setup 0.040 ns,
+hold 0.026 ns, 0 slew or capacitance misses`` and had nothing to repair. Sign-off ended::
+
+   PASS  slack        39 of 39 items passed, 128 s
+   PASS  drc          3 of 3 items passed, 1775 s
+   SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - pass, eight chains, 128 bits each, no mismatch
+   * - four-state reset
+     - pass, 555 samples, no unknown control output
+   * - idle power
+     - pass, 12.153 of 92.769 mW, 13.1%
+   * - clock-path transition against the SDC's 0.20 ns
+     - pass, 188.8 ps at worst at the slow corner (173.8 ps at a register clock pin), 154.7 ps at
+       typical (138.8 ps at a register clock pin)
+   * - SRAM clock lead
+     - pass, 0.601 to 0.698 ns at slow, 0.265 to 0.320 ns at fast
+   * - TopMetal2
+     - pass, none drawn
+   * - current density
+     - pass, 27.2% of the Metal1 limit at worst, every other layer and via under 2%
+   * - layer RC correlation
+     - pass, wire capacitance -0.46%, worst setup slack +0.063 ns estimated against +0.040 ns
+       signed off, 23 ps apart
+   * - stage margins
+     - pass, -145, -153, -146 and -147 ps from sign-off for synthesis, placement, the tree and
+       global routing (window -300 to 0 ps)
+   * - whitener regression
+     - pass, 5 to 8 multipliers give identical outputs, 4 and 9 are rejected
+   * - hand-off views
+     - 50 of 50 checks pass, largest Liberty difference 2.2 ps
+
+The whole command took 2 h 08 min and ended::
+
+   signoff: every step passed
+
+Because the layout is the one the margins were derived from, the stage margins pass here on their
+own data. The next section checks them on a run that they were not derived from.
+
+Margins as repair targets
+-------------------------
+
+``make signoff`` from a fresh clone of ec1ee6d ran beside the third clean checkout, on cores 7 to 13
+at the same seven threads. That commit differs from f97b15a only in its repair targets: placement,
+the tree and global routing repaired setup to their own margins (+0.10, +0.16 and +0.17 ns) in
+place of 0.05 ns. Each stage's slack rose, but sign-off's did not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (``make stage-margins``, slow scene)
+     - f97b15a (ns)
+     - ec1ee6d (ns)
+   * - synthesis
+     - -1.185
+     - -1.185
+   * - placement
+     - -0.013
+     - +0.066
+   * - clock tree
+     - +0.054
+     - -0.049
+   * - global route
+     - +0.063
+     - +0.198
+   * - sign-off, setup and hold
+     - +0.040 and +0.026
+     - +0.029 and +0.028
+
+The stage margins all held on this run, at -135, -64, -238 and -1 ps from sign-off. The global-route
+estimate, however, lay 169 ps above sign-off, and the layer RC correlation failed::
+
+   CHECK wire_cap: PASS -0.60% (limit 5%)
+   CHECK setup_slack: FAIL +169 ps (limit 150 ps)
+
+Sign-off passed every check but the record, which holds the figures of the other layout::
+
+   FAIL  record       20 of 21 items passed, 0 s
+         excepted_endpoints: 12740, recorded as 12744 (within 0.02)
+
+The path that binds at sign-off on this layout,
+``u_whitener.lane_gen[2].part_gen[1].late_gen.enable`` to ``u_whitener.wht_data[10]``, read +0.461
+ns at global route and +0.029 ns extracted. Most of the 0.43 ns lies on two nets: the net of
+``place16824`` (``sg13g2_buf_1``, six loads) grew from 54 to 73 fF, and the net of ``_111852_`` into
+``wire17874`` from 49 to 81 fF. On the layout of f97b15a the same path reads +0.388 ns at global
+route and +0.050 ns extracted, and the same two nets grow from 49 to 66 fF and from 50 to 80 fF, so
+the error belongs to those nets and not to the repair. Repairing the estimate to a higher target
+therefore worked on paths that were not the ones sign-off binds on. The flow keeps the 0.05 ns
+targets (148ae34 reverts ec1ee6d), and the margins stay predictors.
+
+Not checked: the two nets' routing (layers, detours and neighbours) was not read, and no fix for the
+net-by-net error on them was tried.

@@ -1,5 +1,40 @@
-Hand-off views of the clean run of 3b440fd
-==========================================
+Hand-off views
+==============
+
+Views of the clean run of f97b15a
+---------------------------------
+
+``make signoff`` in a fresh clone of f97b15a rebuilt the layout of the clean run of 3b440fd and built
+the views from it with two changes of script since then: the Liberty models and their check read
+the SDC without its ``set_driving_cell`` lines, and nothing else changed. ``make views-check`` ended
+``views-check: 50 passed, 0 failed``, with the LEF, GDS, netlist, SPEF and SDC figures equal to
+those in the table below. The models moved by the delay of the ``sg13g2_buf_4`` that the SDC put at
+every input, the clock pins included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow model)
+     - with the driving cell (3b440fd)
+     - without (f97b15a)
+   * - ``clk`` insertion, rising, min to max (ns)
+     - 1.854 to 2.802
+     - 1.815 to 2.763
+   * - ``apb_pclk`` insertion, rising, min to max (ns)
+     - 1.014 to 1.158
+     - 0.975 to 1.119
+   * - largest clock to output, moment stream (ns)
+     - 4.072
+     - 4.033
+   * - largest Liberty difference against the block's own timing, slow, typical, fast (ps)
+     - 2.1, 2.2, 2.1
+     - 2.1, 2.2, 2.1
+
+A driving cell at the clock pin counted its own delay into every arc of the model, and the chip's
+tree, which drives that pin, would have counted it again.
+
+Views of the clean run of 3b440fd
+---------------------------------
 
 The hand-off views were built by ``make views`` inside ``make signoff`` in the clean run of 3b440fd
 (run record "Sign-off from a clean checkout"). They were written from that run's ``6_final.odb`` and
@@ -11,14 +46,14 @@ check at about 2 min 40 s.
 ``make views`` took its SPEFs from sign-off's run on the same database, whose report holds its
 SHA-256::
 
-    views: parasitics from the sign-off run in /work/clean/build/signoff_full, which read this database
+    views: parasitics from the sign-off run in build/signoff_full, which read this database
 
 The copied SPEFs are byte for byte sign-off's, and the GDS view has the SHA-256 that sign-off's
 report gives for the GDS on which its DRC and LVS passed. The views folder of that run held nothing
 else.
 
 Results
--------
+~~~~~~~
 
 ``make views-check`` ended ``views-check: 50 passed, 0 failed``.
 
@@ -96,7 +131,7 @@ tree's two 16x root buffers, so its capacitance in the model fell by a factor of
      - 16, 10 and 5
 
 Bring-up on eco2
-----------------
+~~~~~~~~~~~~~~~~
 
 The views were first brought up on ``eco2``, the first pass's repaired database. The first script
 wrote the nominal extraction as the SPEF of every corner, and it now writes sign-off's three
