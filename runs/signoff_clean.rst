@@ -232,5 +232,11 @@ the error belongs to those nets and not to the repair. Repairing the estimate to
 therefore worked on paths that were not the ones sign-off binds on. The flow keeps the 0.05 ns
 targets (148ae34 reverts ec1ee6d), and the margins stay predictors.
 
+Its other own checks passed: scan shift, four-state reset, idle power, clock-path transition, SRAM
+lead (0.597 to 0.699 ns at slow, 0.265 to 0.318 ns at fast), TopMetal2, current density, whitener
+regression and the views. The whole command took 2 h 13 min and ended::
+
+   signoff: failed: signoff-run rc-correlation
+
 Not checked: the two nets' routing (layers, detours and neighbours) was not read, and no fix for the
 net-by-net error on them was tried.
