@@ -84,9 +84,11 @@ ci: $(BUILD)
 	$(MAKE) unit-faults
 	$(MAKE) signoff-ci
 	$(MAKE) flow-ci
+	$(MAKE) flow-ci-faults
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-faults
 
 # Every fault target. The five own-check faults run one by one, so that each is listed if it fails.
 FAULT_TARGETS = flow-ci-faults check-floorplan-faults $(OWN_FAULTS) correlation-faults net-correlation-fault \

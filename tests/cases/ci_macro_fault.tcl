@@ -8,9 +8,12 @@ foreach inst [$block getInsts] {
   if {[string match *fft_delay16* [$inst getName]]} {
     set victim $inst
   }
-  if {[string match *psd_bank1* [$inst getName]]} {
+  if {[string match {*banks*1*.psd_bank*} [$inst getName]]} {
     set neighbour $inst
   }
+}
+if {$victim eq "" || $neighbour eq ""} {
+  error "fault: fft_delay16 or the second power bank not found"
 }
 lassign [$victim getLocation] x y
 $victim setPlacementStatus PLACED
