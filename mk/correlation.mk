@@ -117,7 +117,7 @@ correlation-faults: $(STAGE_TARGETS)
 # nominal extraction with its capacitance unit scaled by 1.12.
 NET_CORRELATION_DIR ?= $(BUILD)/net_correlation/slow
 NET_FAULT_DIR = $(BUILD)/net_correlation/fault
-NET_ROUTED_ODB ?= $(FLOW_RESULTS)/6_final.odb
+NET_ROUTED_ODB ?= $(CORRELATION_FINAL_ODB)
 NET_SPEF ?= $(BUILD)/signoff_full/parasitics/slow_1p08V_125C.spef
 NET_CAP_SCALE ?= 1.12
 NET_PATHS ?= 200
@@ -135,9 +135,13 @@ net-correlation:
 	$(call net_correlation_run,$(NET_CORRELATION_DIR)) RUN_LOG_NAME_STEM=net_estimate RECIFE_NET_STEP=estimate \
 	  RECIFE_FUNC_SDC=$(CORRELATION_SDC) RECIFE_GRT_ODB=$(GRT_ODB) RECIFE_LAYER_RC=$(LAYER_RC) RECIFE_CAP_SCALE=$(NET_CAP_SCALE)
 
+# The renamed-nets case starts from the paths of a passing run.
+$(NET_CORRELATION_DIR)/extracted_paths.txt $(NET_CORRELATION_DIR)/routed_nets.txt:
+	$(MAKE) net-correlation
+
 # The net check must fail without its SPEF, without a clock and on renamed nets. The renamed
 # copy keeps the original's time, so that only the names differ.
-net-correlation-fault:
+net-correlation-fault: $(NET_CORRELATION_DIR)/extracted_paths.txt $(NET_CORRELATION_DIR)/routed_nets.txt
 	rm -rf $(NET_FAULT_DIR)
 	mkdir -p $(NET_FAULT_DIR)
 	! $(call net_correlation_run,$(NET_FAULT_DIR)/spef) RUN_LOG_NAME_STEM=net_extracted RECIFE_NET_STEP=extracted \
