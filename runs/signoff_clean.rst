@@ -240,3 +240,45 @@ regression and the views. The whole command took 2 h 13 min and ended::
 
 Not checked: the two nets' routing (layers, detours and neighbours) was not read, and no fix for the
 net-by-net error on them was tried.
+
+Release checks
+--------------
+
+After the third clean checkout ended, ``signoff run signoff/recife_sme.toml --release`` ran on the
+same build with the checkout at 55020c4, which empties ``signoff/pending`` and changes no design,
+constraint or flow setting against f97b15a (10 min 38 s, eight jobs)::
+
+   PASS  drc          3 of 3 items passed, 586 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+         note: density was not checked
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its report holds ``"release": true`` and names no check as not run. With the checkout at ac36d48,
+``make own-checks xcheck`` passed on the same layout, since the scan-shift and idle-power scripts
+had moved their clock-gate model to ``tests/cases/``. ``make faults`` then ran every fault target.
+Two did not reach their checks, and both were repaired and run again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - First result
+     - Cause and repair
+     - Result after the repair
+   * - ``flow-ci-faults``
+     - five of six caught, ``macro_overlap`` missed
+     - the case looked for ``psd_bank1``, a name the power banks lost when they became an array, so
+       it wrote no database; it now matches ``banks[1]`` and stops when an SRAM is not found
+     - six of six caught
+   * - ``net-correlation-fault``
+     - stopped: no paths to rename
+     - the renamed-nets case copies the paths of ``make net-correlation``, which had not run; the
+       target now builds them first, from the post-route database that sign-off's SPEF belongs to
+     - three of three caught
+
+Every other target caught each of its faults: ``check-floorplan-faults`` (five checks),
+``scan-shift-fault``, ``idle-power-fault``, ``clock-slew-fault``, ``tm2-spacing-fault``,
+``current-density-fault``, ``correlation-faults``, ``cell-breakdown-fault``, ``views-check-faults``
+(eight views) and ``unit-faults`` (eight benches). The flow and floorplan fault cases now also run in
+``make ci``, so that a renamed instance cannot break them unseen again.

@@ -63,6 +63,50 @@ The placed size is planned at the measured 59,143 cells rather than the estimate
 no full-adder cell and every flip-flop without a reset needs a tie cell, and the plan breaks it down
 by unit and class.
 
+## Release 1.0
+
+Release 1.0 is the block as built by `make signoff` from a fresh clone of f97b15a, whose figures fill
+the table above. After that command had ended `signoff: every step passed` (2 h 08 min, seven flow
+threads), the same checkout was brought to 55020c4, which empties `signoff/pending` and changes only
+documents, test runners and comments against f97b15a, and `signoff run signoff/recife_sme.toml
+--release` was run on the same build (10 min 38 s). Both verdicts:
+
+```
+make signoff (f97b15a):   SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+--release (55020c4):      SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+```
+
+The release run's report says `"release": true`, with nothing open and nothing left unrun. Its DRC
+notes that density was not checked, that the kit's extra rules are not run for a release of over
+10,000 cells, and that the SRAMs are checked as black boxes; its mutant check passes with two
+survivors (`rtl/fft64.sv` line 76 and `rtl/moment.sv` line 439), which are listed in the
+verification plan.
+
+The release contains this repository at the commit that adds this section: the RTL (`rtl/`), the
+testbench and unit benches (`tb/`, `tests/`), the reference model (`model/`), the constraints of
+both modes (`flow/sdc/`), the flow settings and hook scripts (`flow/`), the sign-off configuration
+with its locked limits (`signoff/`), the plan, interface, floorplan, verification and integration
+documents (`doc/`) and the run records (`runs/`). The hand-off views are built from it and never
+committed. `make views` in the clean run of f97b15a wrote them and `make views-check` passed 50 of
+50 checks on them; `make views-check-faults` caught all eight damaged copies:
+
+| View | File in `build/views/` | Check |
+|---|---|---|
+| GDS, fill included, SRAMs by reference | `recife_sme.gds` | top cell, macro references, fill, instances, box, no TopMetal2 |
+| LEF abstract | `recife_sme.lef` | size 1,756.80 × 1,254.96 µm, 1.400:1, 206 pins on their sides and layers, supply on TopMetal1, Metal1 to Metal5 obstructed, TopMetal2 free |
+| Liberty, functional mode | `recife_sme_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib` | 200 ports at each corner within 20 ps of the block's own timing (2.2 ps at worst), clock pin capacitance and insertion delay |
+| netlists | `recife_sme.v`, `recife_sme_pg.v` | 63,587 instances, ports, supply connections |
+| SPEF | `recife_sme_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef` | sign-off's three corners, 63,398 nets each |
+| SDC | `recife_sme_func.sdc`, `recife_sme_shift.sdc` | self-contained, every port constrained, the same slack as the project's SDC in both modes |
+
+On the same build and at the release commit, `make own-checks xcheck` passed again, and `make
+faults` showed every project check failing on its fault cases: the CI flow checks (six cases), the
+floorplan check, the five own checks, the correlation checks, the net correlation check, the cell
+breakdown, the views (eight cases) and the unit benches (eight). Two fault targets needed a repair
+of their own first, which the release includes: the macro overlap case looked for an SRAM by a name
+the design no longer uses, and the net correlation fault did not build the passing run it starts
+from (run record "Sign-off from a clean checkout", section Release checks).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -87,7 +131,7 @@ The test command is `.ci/run`, which installs what the machine lacks and runs `m
 
 | Target | What it does |
 |---|---|
-| `make ci` | case and model checks, four-state reset check, the unit benches and their faults, `signoff --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks and on to detailed placement, `signoff --early` and the floorplan check on the placed database |
+| `make ci` | case and model checks, four-state reset check, the unit benches and their faults, `signoff --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks and their fault cases, on to detailed placement, `signoff --early`, and the floorplan check on the placed database with its fault cases |
 | `make bench` | the top-level testbench as sign-off runs it |
 | `make unit` | every unit bench (also in `make ci`) |
 | `make whitener-regression` | the short regression at each legal `WHITEN_MULTIPLIERS` |
