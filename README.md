@@ -99,13 +99,14 @@ committed. `make views` in the clean run of f97b15a wrote them and `make views-c
 | SPEF | `recife_sme_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef` | sign-off's three corners, 63,398 nets each |
 | SDC | `recife_sme_func.sdc`, `recife_sme_shift.sdc` | self-contained, every port constrained, the same slack as the project's SDC in both modes |
 
-On the same build and at the release commit, `make own-checks xcheck` passed again, and `make
-faults` showed every project check failing on its fault cases: the CI flow checks (six cases), the
-floorplan check, the five own checks, the correlation checks, the net correlation check, the cell
-breakdown, the views (eight cases) and the unit benches (eight). Two fault targets needed a repair
-of their own first, which the release includes: the macro overlap case looked for an SRAM by a name
-the design no longer uses, and the net correlation fault did not build the passing run it starts
-from (run record "Sign-off from a clean checkout", section Release checks).
+On the same build, with the checkout at ac36d48, whose own-check scripts are those of the release,
+`make own-checks xcheck` passed again, and `make faults` showed every project check failing on its
+fault cases: the CI flow checks (six cases), the floorplan check, the five own checks, the
+correlation checks, the net correlation check, the cell breakdown, the views (eight cases) and the
+unit benches (eight). Two fault targets first failed to reach their checks. The macro overlap case
+looked for an SRAM by a name the design no longer uses, and the net correlation fault did not build
+the passing run it starts from. Both were repaired (d9f706b, 247bb59) and then caught every fault
+(run record "Sign-off from a clean checkout", section Release checks).
 
 ## Layout of the repository
 
