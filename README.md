@@ -82,7 +82,7 @@ notes that density was not checked, that the kit's extra rules are not run for a
 survivors (`rtl/fft64.sv` line 76 and `rtl/moment.sv` line 439), which are listed in the
 verification plan.
 
-The release contains this repository at the commit that adds this section: the RTL (`rtl/`), the
+The release contains this repository at the commit tagged `release-1.0`: the RTL (`rtl/`), the
 testbench and unit benches (`tb/`, `tests/`), the reference model (`model/`), the constraints of
 both modes (`flow/sdc/`), the flow settings and hook scripts (`flow/`), the sign-off configuration
 with its locked limits (`signoff/`), the plan, interface, floorplan, verification and integration
