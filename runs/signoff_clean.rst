@@ -238,8 +238,14 @@ regression and the views. The whole command took 2 h 13 min and ended::
 
    signoff: failed: signoff-run rc-correlation
 
-Not checked: the two nets' routing (layers, detours and neighbours) was not read, and no fix for the
-net-by-net error on them was tried.
+The two nets were then read in sign-off's DEF of f97b15a. ``_021676_`` (``_111852_`` to
+``wire17874``, one load) runs 251 µm on Metal5 and 49 µm on Metal4, and ``net16824`` (six loads)
+109 µm on Metal2 and 145 µm on Metal3. The fitted layer RC gives Metal5 0.156 fF/µm and Metal2
+0.084 fF/µm before the slow corner's factor of 1.12, while the first net extracts at about
+0.22 fF/µm before that factor, once its pin is taken off. The fit is an average over every wire of a
+layer, most of them short, and long wires with neighbours on both sides carry more coupling than
+that average. A fit by wire length, or a coupling term for long nets, was not tried, and no
+neighbour of either net was read.
 
 Release checks
 --------------

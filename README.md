@@ -54,8 +54,9 @@ of the clean run of 3b440fd. On a run that repaired each stage to its margin (ec
 at -1 to -238 ps, but that run's global-route estimate lay 169 ps above sign-off, past the layer RC
 correlation's 150 ps, and the flow was returned to its 0.05 ns repair targets (run record "Sign-off
 from a clean checkout", section Margins as repair targets). Net by net, the estimate can still be
-0.43 ns optimistic on a single path: two nets of one whitener path extract 35 to 65% above their
-global-route capacitance, and no fix for them has been tried.
+0.43 ns optimistic on a single path: two long nets of one whitener path extract 35 to 65% above
+their global-route capacitance, because the layer RC fit averages over mostly short wires, and no
+fix for them has been tried.
 
 The timing figures of sign-off rest on the kit's SRAM Liberty views at each corner.
 
