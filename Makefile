@@ -134,7 +134,7 @@ layout-image-routed:
 
 # IR feed points in the sign-off configuration, from the grid's TopMetal1 pins
 power-sources:
-	RECIFE_ODB=$(POWER_ODB) RECIFE_TOML=signoff/recife_sme.toml \
+	RECIFE_ODB=$(POWER_ODB) RECIFE_TOML=signoff/recife_sme.common.toml \
 	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
 # Post-route repair on extracted parasitics, into a variant of its own that sign-off reads

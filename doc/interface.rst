@@ -230,8 +230,8 @@ completes.
      - ``STATUS``
      - read, write 1 to clear
      - 0
-     - [0] ``APPLY_PENDING`` (read only), [1] ``FRAMING_ERROR``, [2] ``RESERVED_WINDOW``,
-       [3] ``CORE_RESET`` (read only: the core is in reset)
+     - [0] ``APPLY_PENDING`` (read only), [1] ``FRAMING_ERROR``, [3] ``CORE_RESET`` (read only: the
+       core is in reset); bit 2 reads 0 and ignores writes (``RESERVED_WINDOW`` in release 1.1)
    * - 0x00C
      - ``COUNTS``
      - read
@@ -256,8 +256,7 @@ completes.
 
 Fields not listed read as 0 and ignore writes.
 
-A framing or reserved-window event in the core sets its ``STATUS`` bit within ten ``apb_pclk``
-cycles. Events that come closer together than that are merged into one.
+A framing event in the core sets ``STATUS.FRAMING_ERROR`` within ten ``apb_pclk`` cycles. Events that come closer together than that are merged into one.
 
 Configuration and apply
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,7 +307,7 @@ Where requests meet
      - the dwell is processed, ``FRAMING_ERROR`` is set, and samples are discarded up to and including
        the next ``s_last``; each 256th discarded sample queues a drop marker
    * - window code 3
-     - the Hann table is used and ``RESERVED_WINDOW`` is set
+     - the rectangular table is used (release 1.1 used the Hann table and set ``RESERVED_WINDOW``)
    * - ``m_ready`` low
      - the word is held; the pipeline fills and ``s_ready`` falls; order and content are kept
    * - core reset while traffic flows

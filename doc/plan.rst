@@ -137,7 +137,7 @@ each frame is the 64-pulse slow-time series of one sub-gate.
 Window
 ~~~~~~
 
-Three symmetric 64-point tables are fixed in the design, for ``n`` = 0 to 63:
+Four symmetric 64-point tables are fixed in the design, for ``n`` = 0 to 63:
 
 .. list-table::
    :header-rows: 1
@@ -155,10 +155,11 @@ Three symmetric 64-point tables are fixed in the design, for ``n`` = 0 to 63:
      - Blackman
      - 0.42 - 0.5 cos(2 pi n / 63) + 0.08 cos(4 pi n / 63)
    * - 3
-     - reserved
-     - uses table 0 and sets the sticky reserved-window status bit
+     - rectangular
+     - 0.5
 
-Each entry is stored as ``W[n] = min(65535, max(0, floor(w[n] * 65536 + 0.5)))``. The generator
+Each entry is stored as ``W[n] = min(65535, max(0, floor(w[n] * 65536 + 0.5)))``, so every entry of
+table 3 is 32768. The generator
 ``model/tables.py`` computes the tables once, writes them to the RTL ROM (``rtl/window_rom.sv``) and is
 the model's source for them. Pulse ``n`` of every frame is scaled by entry ``n``:
 
@@ -168,6 +169,56 @@ the model's source for them. Pulse ``n`` of every frame is scaled by entry ``n``
 
 The window code is read with the dwell's first sample and travels with the dwell in its corner-turn bank
 tag, so every frame of the dwell uses it.
+
+Table 3 has a gain of one half on purpose. The widths of the FFT and the periodogram rest on the sum
+of the table, ``sum(W[n]) / 65536``, which is 34.1 for Hamming, the largest of codes 0 to 2. A
+rectangular table at full scale (65535) would sum to 64 and overflow them. At 32768 it sums to 32.0.
+The bounds of code 3 at each step, for the worst input (every I and Q at -32768, a full-scale tone),
+are given below as the largest magnitude of a complex value, with the range of the step's width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Bound with code 3
+     - Range of the width
+   * - window output, each of I and Q
+     - 16,384
+     - 32,767 (16 bits)
+   * - stages 1 and 2 (each sums two and halves)
+     - 23,171
+     - 32,767 (16 bits)
+   * - twiddle 1 (a rotation, ``sat_16`` never acts)
+     - 23,173
+     - 32,767 (16 bits)
+   * - stage 3
+     - 46,346
+     - 65,535 (17 bits)
+   * - stage 4
+     - 92,692
+     - 131,071 (18 bits)
+   * - twiddle 2 (``sat_18`` never acts)
+     - 92,694
+     - 131,071 (18 bits)
+   * - stage 5
+     - 185,388
+     - 262,143 (19 bits)
+   * - stage 6, FFT output
+     - 370,776
+     - 524,287 (20 bits)
+   * - ``p_s[k]``
+     - 537,011,102
+     - 2^32 - 1
+   * - ``A[k]``, four frames
+     - 2,148,044,408
+     - 2^32 - 1, so the saturation never acts
+
+After the window each component lies in -16,384 to 16,383, and stages 1 and 2 keep it there, since
+each halves a sum of two. A complex value's magnitude is then at most 16,384 times the square root of
+two. A twiddle product is a rotation and adds at most two to it for its rounding, and each butterfly of
+stages 3 to 6 at most doubles it. A component never exceeds the magnitude, so no step of code 3
+saturates. A full-scale tone on code 3 reaches 370,728 in one bin (64 times 16,384 times the square root
+of two, over four).
 
 FFT
 ~~~
@@ -338,7 +389,7 @@ The sample port keeps a count of samples within the dwell.
   samples that follow are then discarded up to and including the next ``s_last``. Every 256th sample of
   such a discarded run queues one drop marker, since it stands for at least one whole dwell that was lost.
   A shorter run of surplus samples queues none.
-* The window code is read with sample 0. Code 3 sets the reserved-window bit and selects table 0.
+* The window code is read with sample 0. Every code selects its own table.
 
 The drop marker is ``64'h0000_0000_0000_ffff``: zero signal power with nonzero width, which no processed
 gate produces. A marker leaves after every result of a dwell that was complete before it was dropped,
@@ -489,8 +540,8 @@ status counters and the gate enables.
      - ``dwell_commit`` and ``dwell_drop`` pulses, one cycle after the port handshake; ``marker_room``
        back
    * - ``moment_stream`` and ``sample_in`` to ``config_core``
-     - ``word_sent``, ``marker_sent``, ``framing_error`` and ``reserved_window`` pulses for the status
-       counters and sticky bits
+     - ``word_sent``, ``marker_sent`` and ``framing_error`` pulses for the status counters and the
+       sticky bit
    * - ``config_core`` to ``sample_in``
      - ``working_coef``, ``working_spectrum``; ``between_dwells`` back
    * - units to ``clock_control``
@@ -821,3 +872,103 @@ The enable flip-flops reset to 1, and the APB gate's enable is ``apb_psel`` or t
 gated register sees its asynchronous reset with its clock running and no unit starts from a state that
 its clock never reached. A unit whose clock runs while it is idle changes nothing: every valid and
 frame marker is qualified, so an idle cycle carries no data.
+
+Release 1.2 change
+------------------
+
+Release 1.2 gives window code 3 the rectangular table, which release 1.1 reserved, and retires the
+reserved-window status bit. The change is made as a functional ECO on the signed-off layout of release
+1.1, because the block is past RTL freeze. The frozen RTL, testbench, cases, model and flow scripts stay
+as they are and still build release 1.1. The RTL, model and test changes are patches in ``eco/`` that
+``make window-tree`` applies to a copy under ``build/``, and ``eco/window_eco.tcl`` applies the change to
+release 1.1's routed database. The procedure is described in the ECO guide (Recife-SME late changes).
+
+RTL delta
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1
+     - Release 1.2
+   * - ``sample_in``
+     - stores code 3 as code 0 and sends a ``reserved_window`` pulse
+     - stores the code as it is, and has no ``reserved_window`` output
+   * - ``recife_pkg``
+     - ``dwell_tag_t`` holds ``window``, ``reserved`` and ``spectrum``
+     - ``reserved`` removed (synthesis had already dropped its flip-flop, since nothing read it)
+   * - ``window_rom``
+     - tables 0 to 2, and 0 for every other address
+     - table 3 added, 32768 at indexes 0 to 31
+   * - ``config_core``
+     - two status events, each with a four-phase handshake to the APB side
+     - the framing event only, still in ``event_crossing[0]``
+   * - ``apb_regs``
+     - two event synchronizers and two sticky bits, ``STATUS`` bit 2 reads ``sticky[1]``
+     - one of each; ``STATUS`` bit 2 reads 0 and ignores writes
+
+Table 3 is within the datapath's range at every step (section Window). The ports, the register map
+apart from ``STATUS`` bit 2, the framing rules and the timing of every stream are unchanged.
+
+Changes to the layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from release 1.1's final database, ``final/6_final.odb``, as ``make signoff`` builds it.
+Every cell that the change does not name keeps its master, place and orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Estimate
+   * - registers removed
+     - ``u_config.event_waiting[1]``, ``u_config.event_request[1]``, ``u_apb_regs.event_acknowledge[1]``,
+       ``u_apb_regs.sticky[1]`` and the two stages of ``event_crossing[1].event_sync`` on each side
+     - 8
+   * - logic removed
+     - the gates, repair buffers and ties that served only those registers (the reserved-window
+       decode, the event handshake, the sticky bit's set and clear), found by sweeping cells without a
+       load
+     - about 10
+   * - inputs tied
+     - the read multiplexer's input from ``sticky[1]`` goes to a new low tie; in the next-state logic of
+       the two window tag bits (``dwell_tag[37]`` and ``[38]``) the NAND3 input from the other code bit,
+       inverted, goes to a new high tie, so the NAND3 passes the code bit as it is
+     - 3 pins
+   * - cells added
+     - one ``sg13g2_tielo``, one ``sg13g2_tiehi``, and one ``sg13g2_a21o_1`` that sets bit 15 of the ROM
+       output into ``u_window.operand_coefficient[15]`` when both code bits are 1
+     - 3
+   * - cells moved or resized
+     - none
+     - 0
+
+Only bit 15 of the ROM needs a gate, because table 3 is 32768 and release 1.1's ROM already gives 0
+for every bit of code 3. The AO21 takes ``ct_window[1]`` and ``ct_window[0]`` straight from their
+registers (two and seven loads before, so no net goes over the kit's fanout of eight).
+
+Scan chains
+~~~~~~~~~~~
+
+Each removed register's scan successor is moved onto the register's own scan input net, so every chain
+keeps its order less the removed flops. The APB chain (chain 7) loses four flops and runs 282 instead of
+286. The four core-clock flops sit two each in chains 3 and 4, which run 671 and 670 instead of 673 and
+672. No chain ends on a synchronizer's first stage.
+The ECO writes the chains as they run to the variant's ``3_scan_chains.txt``, and the scan shift check
+holds the traced lengths to it.
+
+Placement, routing and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new cells are placed at the pins they serve and legalized with every other cell locked, so no
+existing cell moves. The fillers are taken out for that and put back afterwards. Global routing gives
+the guides, and the detailed router draws only the nets whose wires were cleared: every net on a
+removed, rewired or new cell, about 40 nets. No placement, clock tree or full detailed routing runs
+again. The ECO then extracts as sign-off does and repairs only what misses.
+
+The new gate adds one AO21 to the path from ``u_corner_turn.ct_window`` through the ROM into
+``operand_coefficient[15]``. That path starts a cycle ahead of the window multiplier and ends at its
+operand register, so it does not lengthen the multiplier's own stages. The removed registers lighten
+their clock leaves by one sink each, and the bridged scan nets are timed in shift mode.

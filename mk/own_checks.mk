@@ -17,6 +17,7 @@ OWN_CTS_ODB ?= $(OWN_MAIN_RESULTS)/4_cts.odb
 OWN_CHAINS ?= $(OWN_REPORTS)/3_scan_chains.txt
 OWN_DEF ?= $(firstword $(wildcard $(OWN_SIGNOFF)/layout/final.def) $(OWN_RESULTS)/6_final.def)
 OWN_CURRENTS ?= $(OWN_SIGNOFF)/ir/VDD.current.csv $(OWN_SIGNOFF)/ir/VSS.current.csv
+OWN_IDLE_SPEF ?= $(OWN_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 
 .PHONY: own-checks scan-shift idle-power clock-slew tm2-spacing current-density
 OWN_FAULTS = scan-shift-fault idle-power-fault clock-slew-fault tm2-spacing-fault current-density-fault
@@ -31,7 +32,7 @@ scan-shift: $(OWN_NETLIST) $(OWN_CHAINS)
 
 # idle against full-load standard-cell power
 idle-power: $(OWN_ODB)
-	$(OWN_ROOT)/scripts/idle_power.sh $(OWN_ODB) --out $(OWN_OUT)/idle_power
+	$(OWN_ROOT)/scripts/idle_power.sh $(OWN_ODB) $(if $(wildcard $(OWN_IDLE_SPEF)),--spef $(OWN_IDLE_SPEF)) --out $(OWN_OUT)/idle_power
 
 # clock tree slew at each corner and mode
 clock-slew: $(OWN_ODB)

@@ -5,7 +5,7 @@ set -euo pipefail
 # check rtl/ of this checkout, or the RTL folder given as the argument
 root="$(cd "$(dirname "$0")/.." && pwd)"
 rtl_dir="$(cd "${1:-$root/rtl}" && pwd)"
-out="$root/build/xcheck"
+out="${XCHECK_OUT:-$root/build/xcheck}"
 kit="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref"
 cells="$kit/sg13g2_stdcell/verilog"
 srams="$kit/sg13g2_sram/verilog"

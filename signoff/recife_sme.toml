@@ -1,5 +1,5 @@
 # Recife-SME sign-off configuration
-include = "signoff/recife_sme.limits.toml"
+include = ["signoff/recife_sme.limits.toml", "signoff/recife_sme.common.toml"]
 design = "design.json"
 patience = 4
 
@@ -8,958 +8,8 @@ synth = "build/flow/results/ihp-sg13g2/recife_sme/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/recife_sme/final/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/recife_sme/final/6_final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/recife_sme_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/recife_sme_shift.sdc"]
-
-# handshakes between the core and APB clocks
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.apply_request", "u_apb_regs.count_request", "u_apb_regs.event_acknowledge", "u_config.apply_acknowledge", "u_config.count_acknowledge", "u_config.event_request"]
-to = ["u_config.request_sync.first_stage", "u_config.count_sync.first_stage", "u_config.event_crossing[*].event_sync.first_stage", "u_apb_regs.acknowledge_sync.first_stage", "u_apb_regs.count_sync.first_stage", "u_apb_regs.event_crossing[*].event_sync.first_stage"]
-reason = "single-bit request and acknowledge levels, each into a two-stage synchronizer"
-
-# configuration copy and count readback
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.next_coef", "u_apb_regs.noise", "u_apb_regs.notch_half", "u_apb_regs.notch_on"]
-to = ["u_config.staging_*"]
-reason = "the APB registers stay still while an apply is pending, and the core loads its staging registers only after request_sync has passed the request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config.count_snapshot"]
-to = ["u_apb_regs.counts"]
-reason = "the snapshot stays still until acknowledged, and the APB side loads counts only after count_sync has passed the snapshot's request"
-
-# resets, asserted asynchronously and released through their synchronizers
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "core reset, released through u_core_reset"
-
-[[crossing]]
-scheme = "reset"
-from = ["apb_presetn"]
-modes = ["func"]
-reason = "APB reset, released through u_apb_reset"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_apb_reset.second_stage", "u_core_reset.second_stage"]
-to = ["u_config.apb_reset_sync.first_stage", "u_apb_regs.core_reset_sync.first_stage"]
-modes = ["func"]
-reason = "each domain's synchronized reset clears the other domain's half of the handshake through a reset synchronizer of that domain"
-
-# In scan, scan_mode bypasses the reset synchronizers, so both reset ports reach every flop
-# directly. The tester holds them inactive while it shifts and captures.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "reset synchronizers bypassed in scan; the tester holds both resets inactive during shift"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
 # code that no input reaches
 [[coverage.exclude]]
 module = "window_rom"
 text = ["default: coefficient"]
 reason = "the window unit folds the pulse index onto the first half of each symmetric table and the sample port stores code 3 as code 0, so only codes 0 to 2 with indexes 0 to 31 reach the ROM and every such address has its own item"
-
-[[coverage.exclude]]
-module = "twiddle_rom"
-text = ["default: begin real_part"]
-reason = "the two FFT multipliers form only the exponents e1(m) and 4 e2(m), 31 values that each have their own item"
-
-[[coverage.exclude]]
-module = "periodogram"
-text = ["write_data <= total[32]"]
-reason = "the FFT gain is at most the window sum over four (34.1 / 4 for Hamming), so a bin of full-scale complex input stays below 395,200 in magnitude, one frame adds at most 6.1e8 and four frames at most 2.44e9, short of 2^32"
-
-[[coverage.exclude]]
-module = "sample_in"
-text = ["if (!port_held)", "if (pop | ~head_valid)", "head_data <= second_valid", "head_index <= second_valid", "if (push & (second_valid"]
-reason = "front_clock_on is registered from front_wake, which is high whenever a sample sits in the port register or the head, so the head is popped in every cycle it is valid, the second entry never fills and the port register never holds"
-
-[[coverage.exclude]]
-module = "whitener"
-text = ["if (early[i] < 0)"]
-reason = "early_count is a constant function, evaluated only for localparams, and for the legal lane counts (5 to 8) a row's room is never negative"
-
-# chains are stitched after placement; the RTL ties scan_out low
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops and chains are added by the flow after synthesis"
-
-# Release 1.1 takes clock-tree, tie-cell and buffer power and area out of the block. Release 1.0
-# read 65.44 mW and 899,783 um2 in the clean run of f97b15a.
-[[goal]]
-figure = "power_mw"
-max = 59.0
-
-[[goal]]
-figure = "cell_area_um2"
-max = 855000
-
-[power]
-workload = "test=workload"
-
-# feed points where the chip's TopMetal2 straps cross the block's TopMetal1 pins
-# begin power sources: generated by scripts/power_sources.tcl (make power-sources), do not edit
-sources.VDD = [
-  ["TopMetal1", 12.080, 36.540],
-  ["TopMetal1", 62.190, 36.540],
-  ["TopMetal1", 112.300, 36.540],
-  ["TopMetal1", 162.410, 36.540],
-  ["TopMetal1", 212.520, 36.540],
-  ["TopMetal1", 262.630, 36.540],
-  ["TopMetal1", 312.740, 36.540],
-  ["TopMetal1", 362.850, 36.540],
-  ["TopMetal1", 412.960, 36.540],
-  ["TopMetal1", 463.070, 36.540],
-  ["TopMetal1", 513.180, 36.540],
-  ["TopMetal1", 563.290, 36.540],
-  ["TopMetal1", 613.400, 36.540],
-  ["TopMetal1", 663.510, 36.540],
-  ["TopMetal1", 713.620, 36.540],
-  ["TopMetal1", 763.730, 36.540],
-  ["TopMetal1", 813.840, 36.540],
-  ["TopMetal1", 863.950, 36.540],
-  ["TopMetal1", 914.060, 36.540],
-  ["TopMetal1", 964.170, 36.540],
-  ["TopMetal1", 1014.280, 36.540],
-  ["TopMetal1", 1064.390, 36.540],
-  ["TopMetal1", 1114.500, 36.540],
-  ["TopMetal1", 1164.610, 36.540],
-  ["TopMetal1", 1214.720, 36.540],
-  ["TopMetal1", 1264.830, 36.540],
-  ["TopMetal1", 1314.940, 36.540],
-  ["TopMetal1", 1365.050, 36.540],
-  ["TopMetal1", 1415.160, 36.540],
-  ["TopMetal1", 1465.270, 36.540],
-  ["TopMetal1", 1515.380, 36.540],
-  ["TopMetal1", 1565.490, 36.540],
-  ["TopMetal1", 1615.600, 36.540],
-  ["TopMetal1", 1665.710, 36.540],
-  ["TopMetal1", 1715.820, 36.540],
-  ["TopMetal1", 12.080, 137.340],
-  ["TopMetal1", 62.190, 137.340],
-  ["TopMetal1", 112.300, 137.340],
-  ["TopMetal1", 162.410, 137.340],
-  ["TopMetal1", 212.520, 137.340],
-  ["TopMetal1", 262.630, 137.340],
-  ["TopMetal1", 312.740, 137.340],
-  ["TopMetal1", 362.850, 137.340],
-  ["TopMetal1", 412.960, 137.340],
-  ["TopMetal1", 463.070, 137.340],
-  ["TopMetal1", 513.180, 137.340],
-  ["TopMetal1", 563.290, 137.340],
-  ["TopMetal1", 613.400, 137.340],
-  ["TopMetal1", 663.510, 137.340],
-  ["TopMetal1", 713.620, 137.340],
-  ["TopMetal1", 763.730, 137.340],
-  ["TopMetal1", 813.840, 137.340],
-  ["TopMetal1", 863.950, 137.340],
-  ["TopMetal1", 914.060, 137.340],
-  ["TopMetal1", 964.170, 137.340],
-  ["TopMetal1", 1014.280, 137.340],
-  ["TopMetal1", 1064.390, 137.340],
-  ["TopMetal1", 1114.500, 137.340],
-  ["TopMetal1", 1164.610, 137.340],
-  ["TopMetal1", 1214.720, 137.340],
-  ["TopMetal1", 1264.830, 137.340],
-  ["TopMetal1", 1314.940, 137.340],
-  ["TopMetal1", 1365.050, 137.340],
-  ["TopMetal1", 1415.160, 137.340],
-  ["TopMetal1", 1465.270, 137.340],
-  ["TopMetal1", 1515.380, 137.340],
-  ["TopMetal1", 1565.490, 137.340],
-  ["TopMetal1", 1615.600, 137.340],
-  ["TopMetal1", 1665.710, 137.340],
-  ["TopMetal1", 1715.820, 137.340],
-  ["TopMetal1", 12.080, 238.140],
-  ["TopMetal1", 62.190, 238.140],
-  ["TopMetal1", 112.300, 238.140],
-  ["TopMetal1", 162.410, 238.140],
-  ["TopMetal1", 212.520, 238.140],
-  ["TopMetal1", 262.630, 238.140],
-  ["TopMetal1", 312.740, 238.140],
-  ["TopMetal1", 362.850, 238.140],
-  ["TopMetal1", 412.960, 238.140],
-  ["TopMetal1", 463.070, 238.140],
-  ["TopMetal1", 513.180, 238.140],
-  ["TopMetal1", 563.290, 238.140],
-  ["TopMetal1", 613.400, 238.140],
-  ["TopMetal1", 663.510, 238.140],
-  ["TopMetal1", 713.620, 238.140],
-  ["TopMetal1", 763.730, 238.140],
-  ["TopMetal1", 813.840, 238.140],
-  ["TopMetal1", 863.950, 238.140],
-  ["TopMetal1", 914.060, 238.140],
-  ["TopMetal1", 964.170, 238.140],
-  ["TopMetal1", 1014.280, 238.140],
-  ["TopMetal1", 1064.390, 238.140],
-  ["TopMetal1", 1114.500, 238.140],
-  ["TopMetal1", 1164.610, 238.140],
-  ["TopMetal1", 1214.720, 238.140],
-  ["TopMetal1", 1264.830, 238.140],
-  ["TopMetal1", 1314.940, 238.140],
-  ["TopMetal1", 1365.050, 238.140],
-  ["TopMetal1", 1415.160, 238.140],
-  ["TopMetal1", 1465.270, 238.140],
-  ["TopMetal1", 1515.380, 238.140],
-  ["TopMetal1", 1565.490, 238.140],
-  ["TopMetal1", 1615.600, 238.140],
-  ["TopMetal1", 1665.710, 238.140],
-  ["TopMetal1", 1715.820, 238.140],
-  ["TopMetal1", 12.080, 338.940],
-  ["TopMetal1", 62.190, 338.940],
-  ["TopMetal1", 112.300, 338.940],
-  ["TopMetal1", 162.410, 338.940],
-  ["TopMetal1", 212.520, 338.940],
-  ["TopMetal1", 262.630, 338.940],
-  ["TopMetal1", 312.740, 338.940],
-  ["TopMetal1", 362.850, 338.940],
-  ["TopMetal1", 412.960, 338.940],
-  ["TopMetal1", 463.070, 338.940],
-  ["TopMetal1", 513.180, 338.940],
-  ["TopMetal1", 563.290, 338.940],
-  ["TopMetal1", 613.400, 338.940],
-  ["TopMetal1", 663.510, 338.940],
-  ["TopMetal1", 713.620, 338.940],
-  ["TopMetal1", 763.730, 338.940],
-  ["TopMetal1", 813.840, 338.940],
-  ["TopMetal1", 863.950, 338.940],
-  ["TopMetal1", 914.060, 338.940],
-  ["TopMetal1", 964.170, 338.940],
-  ["TopMetal1", 1014.280, 338.940],
-  ["TopMetal1", 1064.390, 338.940],
-  ["TopMetal1", 1114.500, 338.940],
-  ["TopMetal1", 1164.610, 338.940],
-  ["TopMetal1", 1214.720, 338.940],
-  ["TopMetal1", 1264.830, 338.940],
-  ["TopMetal1", 1314.940, 338.940],
-  ["TopMetal1", 1365.050, 338.940],
-  ["TopMetal1", 1415.160, 338.940],
-  ["TopMetal1", 1465.270, 338.940],
-  ["TopMetal1", 1515.380, 338.940],
-  ["TopMetal1", 1565.490, 338.940],
-  ["TopMetal1", 1615.600, 338.940],
-  ["TopMetal1", 1665.710, 338.940],
-  ["TopMetal1", 1715.820, 338.940],
-  ["TopMetal1", 12.080, 439.740],
-  ["TopMetal1", 62.190, 439.740],
-  ["TopMetal1", 112.300, 439.740],
-  ["TopMetal1", 162.410, 439.740],
-  ["TopMetal1", 212.520, 439.740],
-  ["TopMetal1", 262.630, 439.740],
-  ["TopMetal1", 312.740, 439.740],
-  ["TopMetal1", 362.850, 439.740],
-  ["TopMetal1", 412.960, 439.740],
-  ["TopMetal1", 463.070, 439.740],
-  ["TopMetal1", 513.180, 439.740],
-  ["TopMetal1", 563.290, 439.740],
-  ["TopMetal1", 613.400, 439.740],
-  ["TopMetal1", 663.510, 439.740],
-  ["TopMetal1", 713.620, 439.740],
-  ["TopMetal1", 763.730, 439.740],
-  ["TopMetal1", 813.840, 439.740],
-  ["TopMetal1", 863.950, 439.740],
-  ["TopMetal1", 914.060, 439.740],
-  ["TopMetal1", 964.170, 439.740],
-  ["TopMetal1", 1014.280, 439.740],
-  ["TopMetal1", 1064.390, 439.740],
-  ["TopMetal1", 1114.500, 439.740],
-  ["TopMetal1", 1164.610, 439.740],
-  ["TopMetal1", 1214.720, 439.740],
-  ["TopMetal1", 1264.830, 439.740],
-  ["TopMetal1", 1314.940, 439.740],
-  ["TopMetal1", 1365.050, 439.740],
-  ["TopMetal1", 1415.160, 439.740],
-  ["TopMetal1", 1465.270, 439.740],
-  ["TopMetal1", 1515.380, 439.740],
-  ["TopMetal1", 1565.490, 439.740],
-  ["TopMetal1", 1615.600, 439.740],
-  ["TopMetal1", 1665.710, 439.740],
-  ["TopMetal1", 1715.820, 439.740],
-  ["TopMetal1", 12.080, 540.540],
-  ["TopMetal1", 62.190, 540.540],
-  ["TopMetal1", 112.300, 540.540],
-  ["TopMetal1", 162.410, 540.540],
-  ["TopMetal1", 212.520, 540.540],
-  ["TopMetal1", 262.630, 540.540],
-  ["TopMetal1", 312.740, 540.540],
-  ["TopMetal1", 362.850, 540.540],
-  ["TopMetal1", 412.960, 540.540],
-  ["TopMetal1", 463.070, 540.540],
-  ["TopMetal1", 513.180, 540.540],
-  ["TopMetal1", 563.290, 540.540],
-  ["TopMetal1", 613.400, 540.540],
-  ["TopMetal1", 663.510, 540.540],
-  ["TopMetal1", 713.620, 540.540],
-  ["TopMetal1", 763.730, 540.540],
-  ["TopMetal1", 813.840, 540.540],
-  ["TopMetal1", 863.950, 540.540],
-  ["TopMetal1", 914.060, 540.540],
-  ["TopMetal1", 964.170, 540.540],
-  ["TopMetal1", 1014.280, 540.540],
-  ["TopMetal1", 1064.390, 540.540],
-  ["TopMetal1", 1114.500, 540.540],
-  ["TopMetal1", 1164.610, 540.540],
-  ["TopMetal1", 1214.720, 540.540],
-  ["TopMetal1", 1264.830, 540.540],
-  ["TopMetal1", 1314.940, 540.540],
-  ["TopMetal1", 1365.050, 540.540],
-  ["TopMetal1", 1415.160, 540.540],
-  ["TopMetal1", 1465.270, 540.540],
-  ["TopMetal1", 1515.380, 540.540],
-  ["TopMetal1", 1565.490, 540.540],
-  ["TopMetal1", 1615.600, 540.540],
-  ["TopMetal1", 1665.710, 540.540],
-  ["TopMetal1", 1715.820, 540.540],
-  ["TopMetal1", 12.080, 641.340],
-  ["TopMetal1", 62.190, 641.340],
-  ["TopMetal1", 112.300, 641.340],
-  ["TopMetal1", 162.410, 641.340],
-  ["TopMetal1", 212.520, 641.340],
-  ["TopMetal1", 262.630, 641.340],
-  ["TopMetal1", 312.740, 641.340],
-  ["TopMetal1", 362.850, 641.340],
-  ["TopMetal1", 412.960, 641.340],
-  ["TopMetal1", 463.070, 641.340],
-  ["TopMetal1", 513.180, 641.340],
-  ["TopMetal1", 563.290, 641.340],
-  ["TopMetal1", 613.400, 641.340],
-  ["TopMetal1", 663.510, 641.340],
-  ["TopMetal1", 713.620, 641.340],
-  ["TopMetal1", 763.730, 641.340],
-  ["TopMetal1", 813.840, 641.340],
-  ["TopMetal1", 863.950, 641.340],
-  ["TopMetal1", 914.060, 641.340],
-  ["TopMetal1", 964.170, 641.340],
-  ["TopMetal1", 1014.280, 641.340],
-  ["TopMetal1", 1064.390, 641.340],
-  ["TopMetal1", 1114.500, 641.340],
-  ["TopMetal1", 1164.610, 641.340],
-  ["TopMetal1", 1214.720, 641.340],
-  ["TopMetal1", 1264.830, 641.340],
-  ["TopMetal1", 1314.940, 641.340],
-  ["TopMetal1", 1365.050, 641.340],
-  ["TopMetal1", 1415.160, 641.340],
-  ["TopMetal1", 1465.270, 641.340],
-  ["TopMetal1", 1515.380, 641.340],
-  ["TopMetal1", 1565.490, 641.340],
-  ["TopMetal1", 1615.600, 641.340],
-  ["TopMetal1", 1665.710, 641.340],
-  ["TopMetal1", 1715.820, 641.340],
-  ["TopMetal1", 12.080, 742.140],
-  ["TopMetal1", 62.190, 742.140],
-  ["TopMetal1", 112.300, 742.140],
-  ["TopMetal1", 162.410, 742.140],
-  ["TopMetal1", 212.520, 742.140],
-  ["TopMetal1", 262.630, 742.140],
-  ["TopMetal1", 312.740, 742.140],
-  ["TopMetal1", 362.850, 742.140],
-  ["TopMetal1", 412.960, 742.140],
-  ["TopMetal1", 463.070, 742.140],
-  ["TopMetal1", 513.180, 742.140],
-  ["TopMetal1", 563.290, 742.140],
-  ["TopMetal1", 613.400, 742.140],
-  ["TopMetal1", 663.510, 742.140],
-  ["TopMetal1", 713.620, 742.140],
-  ["TopMetal1", 763.730, 742.140],
-  ["TopMetal1", 813.840, 742.140],
-  ["TopMetal1", 863.950, 742.140],
-  ["TopMetal1", 914.060, 742.140],
-  ["TopMetal1", 964.170, 742.140],
-  ["TopMetal1", 1014.280, 742.140],
-  ["TopMetal1", 1064.390, 742.140],
-  ["TopMetal1", 1114.500, 742.140],
-  ["TopMetal1", 1164.610, 742.140],
-  ["TopMetal1", 1214.720, 742.140],
-  ["TopMetal1", 1264.830, 742.140],
-  ["TopMetal1", 1314.940, 742.140],
-  ["TopMetal1", 1365.050, 742.140],
-  ["TopMetal1", 1415.160, 742.140],
-  ["TopMetal1", 1465.270, 742.140],
-  ["TopMetal1", 1515.380, 742.140],
-  ["TopMetal1", 1565.490, 742.140],
-  ["TopMetal1", 1615.600, 742.140],
-  ["TopMetal1", 1665.710, 742.140],
-  ["TopMetal1", 1715.820, 742.140],
-  ["TopMetal1", 12.080, 842.940],
-  ["TopMetal1", 62.190, 842.940],
-  ["TopMetal1", 112.300, 842.940],
-  ["TopMetal1", 162.410, 842.940],
-  ["TopMetal1", 212.520, 842.940],
-  ["TopMetal1", 262.630, 842.940],
-  ["TopMetal1", 312.740, 842.940],
-  ["TopMetal1", 362.850, 842.940],
-  ["TopMetal1", 412.960, 842.940],
-  ["TopMetal1", 463.070, 842.940],
-  ["TopMetal1", 513.180, 842.940],
-  ["TopMetal1", 563.290, 842.940],
-  ["TopMetal1", 613.400, 842.940],
-  ["TopMetal1", 663.510, 842.940],
-  ["TopMetal1", 713.620, 842.940],
-  ["TopMetal1", 763.730, 842.940],
-  ["TopMetal1", 813.840, 842.940],
-  ["TopMetal1", 863.950, 842.940],
-  ["TopMetal1", 914.060, 842.940],
-  ["TopMetal1", 964.170, 842.940],
-  ["TopMetal1", 1014.280, 842.940],
-  ["TopMetal1", 1064.390, 842.940],
-  ["TopMetal1", 1114.500, 842.940],
-  ["TopMetal1", 1164.610, 842.940],
-  ["TopMetal1", 1214.720, 842.940],
-  ["TopMetal1", 1264.830, 842.940],
-  ["TopMetal1", 1314.940, 842.940],
-  ["TopMetal1", 1365.050, 842.940],
-  ["TopMetal1", 1415.160, 842.940],
-  ["TopMetal1", 1465.270, 842.940],
-  ["TopMetal1", 1515.380, 842.940],
-  ["TopMetal1", 1565.490, 842.940],
-  ["TopMetal1", 1615.600, 842.940],
-  ["TopMetal1", 1665.710, 842.940],
-  ["TopMetal1", 1715.820, 842.940],
-  ["TopMetal1", 12.080, 943.740],
-  ["TopMetal1", 62.190, 943.740],
-  ["TopMetal1", 112.300, 943.740],
-  ["TopMetal1", 162.410, 943.740],
-  ["TopMetal1", 212.520, 943.740],
-  ["TopMetal1", 262.630, 943.740],
-  ["TopMetal1", 312.740, 943.740],
-  ["TopMetal1", 362.850, 943.740],
-  ["TopMetal1", 412.960, 943.740],
-  ["TopMetal1", 463.070, 943.740],
-  ["TopMetal1", 513.180, 943.740],
-  ["TopMetal1", 563.290, 943.740],
-  ["TopMetal1", 613.400, 943.740],
-  ["TopMetal1", 663.510, 943.740],
-  ["TopMetal1", 713.620, 943.740],
-  ["TopMetal1", 763.730, 943.740],
-  ["TopMetal1", 813.840, 943.740],
-  ["TopMetal1", 863.950, 943.740],
-  ["TopMetal1", 914.060, 943.740],
-  ["TopMetal1", 964.170, 943.740],
-  ["TopMetal1", 1014.280, 943.740],
-  ["TopMetal1", 1064.390, 943.740],
-  ["TopMetal1", 1114.500, 943.740],
-  ["TopMetal1", 1164.610, 943.740],
-  ["TopMetal1", 1214.720, 943.740],
-  ["TopMetal1", 1264.830, 943.740],
-  ["TopMetal1", 1314.940, 943.740],
-  ["TopMetal1", 1365.050, 943.740],
-  ["TopMetal1", 1415.160, 943.740],
-  ["TopMetal1", 1465.270, 943.740],
-  ["TopMetal1", 1515.380, 943.740],
-  ["TopMetal1", 1565.490, 943.740],
-  ["TopMetal1", 1615.600, 943.740],
-  ["TopMetal1", 1665.710, 943.740],
-  ["TopMetal1", 1715.820, 943.740],
-  ["TopMetal1", 12.080, 1044.540],
-  ["TopMetal1", 62.190, 1044.540],
-  ["TopMetal1", 112.300, 1044.540],
-  ["TopMetal1", 162.410, 1044.540],
-  ["TopMetal1", 212.520, 1044.540],
-  ["TopMetal1", 262.630, 1044.540],
-  ["TopMetal1", 312.740, 1044.540],
-  ["TopMetal1", 362.850, 1044.540],
-  ["TopMetal1", 412.960, 1044.540],
-  ["TopMetal1", 463.070, 1044.540],
-  ["TopMetal1", 513.180, 1044.540],
-  ["TopMetal1", 563.290, 1044.540],
-  ["TopMetal1", 613.400, 1044.540],
-  ["TopMetal1", 663.510, 1044.540],
-  ["TopMetal1", 713.620, 1044.540],
-  ["TopMetal1", 763.730, 1044.540],
-  ["TopMetal1", 813.840, 1044.540],
-  ["TopMetal1", 863.950, 1044.540],
-  ["TopMetal1", 914.060, 1044.540],
-  ["TopMetal1", 964.170, 1044.540],
-  ["TopMetal1", 1014.280, 1044.540],
-  ["TopMetal1", 1064.390, 1044.540],
-  ["TopMetal1", 1114.500, 1044.540],
-  ["TopMetal1", 1164.610, 1044.540],
-  ["TopMetal1", 1214.720, 1044.540],
-  ["TopMetal1", 1264.830, 1044.540],
-  ["TopMetal1", 1314.940, 1044.540],
-  ["TopMetal1", 1365.050, 1044.540],
-  ["TopMetal1", 1415.160, 1044.540],
-  ["TopMetal1", 1465.270, 1044.540],
-  ["TopMetal1", 1515.380, 1044.540],
-  ["TopMetal1", 1565.490, 1044.540],
-  ["TopMetal1", 1615.600, 1044.540],
-  ["TopMetal1", 1665.710, 1044.540],
-  ["TopMetal1", 1715.820, 1044.540],
-  ["TopMetal1", 12.080, 1145.340],
-  ["TopMetal1", 62.190, 1145.340],
-  ["TopMetal1", 112.300, 1145.340],
-  ["TopMetal1", 162.410, 1145.340],
-  ["TopMetal1", 212.520, 1145.340],
-  ["TopMetal1", 262.630, 1145.340],
-  ["TopMetal1", 312.740, 1145.340],
-  ["TopMetal1", 362.850, 1145.340],
-  ["TopMetal1", 412.960, 1145.340],
-  ["TopMetal1", 463.070, 1145.340],
-  ["TopMetal1", 513.180, 1145.340],
-  ["TopMetal1", 563.290, 1145.340],
-  ["TopMetal1", 613.400, 1145.340],
-  ["TopMetal1", 663.510, 1145.340],
-  ["TopMetal1", 713.620, 1145.340],
-  ["TopMetal1", 763.730, 1145.340],
-  ["TopMetal1", 813.840, 1145.340],
-  ["TopMetal1", 863.950, 1145.340],
-  ["TopMetal1", 914.060, 1145.340],
-  ["TopMetal1", 964.170, 1145.340],
-  ["TopMetal1", 1014.280, 1145.340],
-  ["TopMetal1", 1064.390, 1145.340],
-  ["TopMetal1", 1114.500, 1145.340],
-  ["TopMetal1", 1164.610, 1145.340],
-  ["TopMetal1", 1214.720, 1145.340],
-  ["TopMetal1", 1264.830, 1145.340],
-  ["TopMetal1", 1314.940, 1145.340],
-  ["TopMetal1", 1365.050, 1145.340],
-  ["TopMetal1", 1415.160, 1145.340],
-  ["TopMetal1", 1465.270, 1145.340],
-  ["TopMetal1", 1515.380, 1145.340],
-  ["TopMetal1", 1565.490, 1145.340],
-  ["TopMetal1", 1615.600, 1145.340],
-  ["TopMetal1", 1665.710, 1145.340],
-  ["TopMetal1", 1715.820, 1145.340],
-]
-sources.VSS = [
-  ["TopMetal1", 37.135, 86.940],
-  ["TopMetal1", 87.245, 86.940],
-  ["TopMetal1", 137.355, 86.940],
-  ["TopMetal1", 187.465, 86.940],
-  ["TopMetal1", 237.575, 86.940],
-  ["TopMetal1", 287.685, 86.940],
-  ["TopMetal1", 337.795, 86.940],
-  ["TopMetal1", 387.905, 86.940],
-  ["TopMetal1", 438.015, 86.940],
-  ["TopMetal1", 488.125, 86.940],
-  ["TopMetal1", 538.235, 86.940],
-  ["TopMetal1", 588.345, 86.940],
-  ["TopMetal1", 638.455, 86.940],
-  ["TopMetal1", 688.565, 86.940],
-  ["TopMetal1", 738.675, 86.940],
-  ["TopMetal1", 788.785, 86.940],
-  ["TopMetal1", 838.895, 86.940],
-  ["TopMetal1", 889.005, 86.940],
-  ["TopMetal1", 939.115, 86.940],
-  ["TopMetal1", 989.225, 86.940],
-  ["TopMetal1", 1039.335, 86.940],
-  ["TopMetal1", 1089.445, 86.940],
-  ["TopMetal1", 1139.555, 86.940],
-  ["TopMetal1", 1189.665, 86.940],
-  ["TopMetal1", 1239.775, 86.940],
-  ["TopMetal1", 1289.885, 86.940],
-  ["TopMetal1", 1339.995, 86.940],
-  ["TopMetal1", 1390.105, 86.940],
-  ["TopMetal1", 1440.215, 86.940],
-  ["TopMetal1", 1490.325, 86.940],
-  ["TopMetal1", 1540.435, 86.940],
-  ["TopMetal1", 1590.545, 86.940],
-  ["TopMetal1", 1640.655, 86.940],
-  ["TopMetal1", 1690.765, 86.940],
-  ["TopMetal1", 1740.875, 86.940],
-  ["TopMetal1", 37.135, 187.740],
-  ["TopMetal1", 87.245, 187.740],
-  ["TopMetal1", 137.355, 187.740],
-  ["TopMetal1", 187.465, 187.740],
-  ["TopMetal1", 237.575, 187.740],
-  ["TopMetal1", 287.685, 187.740],
-  ["TopMetal1", 337.795, 187.740],
-  ["TopMetal1", 387.905, 187.740],
-  ["TopMetal1", 438.015, 187.740],
-  ["TopMetal1", 488.125, 187.740],
-  ["TopMetal1", 538.235, 187.740],
-  ["TopMetal1", 588.345, 187.740],
-  ["TopMetal1", 638.455, 187.740],
-  ["TopMetal1", 688.565, 187.740],
-  ["TopMetal1", 738.675, 187.740],
-  ["TopMetal1", 788.785, 187.740],
-  ["TopMetal1", 838.895, 187.740],
-  ["TopMetal1", 889.005, 187.740],
-  ["TopMetal1", 939.115, 187.740],
-  ["TopMetal1", 989.225, 187.740],
-  ["TopMetal1", 1039.335, 187.740],
-  ["TopMetal1", 1089.445, 187.740],
-  ["TopMetal1", 1139.555, 187.740],
-  ["TopMetal1", 1189.665, 187.740],
-  ["TopMetal1", 1239.775, 187.740],
-  ["TopMetal1", 1289.885, 187.740],
-  ["TopMetal1", 1339.995, 187.740],
-  ["TopMetal1", 1390.105, 187.740],
-  ["TopMetal1", 1440.215, 187.740],
-  ["TopMetal1", 1490.325, 187.740],
-  ["TopMetal1", 1540.435, 187.740],
-  ["TopMetal1", 1590.545, 187.740],
-  ["TopMetal1", 1640.655, 187.740],
-  ["TopMetal1", 1690.765, 187.740],
-  ["TopMetal1", 1740.875, 187.740],
-  ["TopMetal1", 37.135, 288.540],
-  ["TopMetal1", 87.245, 288.540],
-  ["TopMetal1", 137.355, 288.540],
-  ["TopMetal1", 187.465, 288.540],
-  ["TopMetal1", 237.575, 288.540],
-  ["TopMetal1", 287.685, 288.540],
-  ["TopMetal1", 337.795, 288.540],
-  ["TopMetal1", 387.905, 288.540],
-  ["TopMetal1", 438.015, 288.540],
-  ["TopMetal1", 488.125, 288.540],
-  ["TopMetal1", 538.235, 288.540],
-  ["TopMetal1", 588.345, 288.540],
-  ["TopMetal1", 638.455, 288.540],
-  ["TopMetal1", 688.565, 288.540],
-  ["TopMetal1", 738.675, 288.540],
-  ["TopMetal1", 788.785, 288.540],
-  ["TopMetal1", 838.895, 288.540],
-  ["TopMetal1", 889.005, 288.540],
-  ["TopMetal1", 939.115, 288.540],
-  ["TopMetal1", 989.225, 288.540],
-  ["TopMetal1", 1039.335, 288.540],
-  ["TopMetal1", 1089.445, 288.540],
-  ["TopMetal1", 1139.555, 288.540],
-  ["TopMetal1", 1189.665, 288.540],
-  ["TopMetal1", 1239.775, 288.540],
-  ["TopMetal1", 1289.885, 288.540],
-  ["TopMetal1", 1339.995, 288.540],
-  ["TopMetal1", 1390.105, 288.540],
-  ["TopMetal1", 1440.215, 288.540],
-  ["TopMetal1", 1490.325, 288.540],
-  ["TopMetal1", 1540.435, 288.540],
-  ["TopMetal1", 1590.545, 288.540],
-  ["TopMetal1", 1640.655, 288.540],
-  ["TopMetal1", 1690.765, 288.540],
-  ["TopMetal1", 1740.875, 288.540],
-  ["TopMetal1", 37.135, 389.340],
-  ["TopMetal1", 87.245, 389.340],
-  ["TopMetal1", 137.355, 389.340],
-  ["TopMetal1", 187.465, 389.340],
-  ["TopMetal1", 237.575, 389.340],
-  ["TopMetal1", 287.685, 389.340],
-  ["TopMetal1", 337.795, 389.340],
-  ["TopMetal1", 387.905, 389.340],
-  ["TopMetal1", 438.015, 389.340],
-  ["TopMetal1", 488.125, 389.340],
-  ["TopMetal1", 538.235, 389.340],
-  ["TopMetal1", 588.345, 389.340],
-  ["TopMetal1", 638.455, 389.340],
-  ["TopMetal1", 688.565, 389.340],
-  ["TopMetal1", 738.675, 389.340],
-  ["TopMetal1", 788.785, 389.340],
-  ["TopMetal1", 838.895, 389.340],
-  ["TopMetal1", 889.005, 389.340],
-  ["TopMetal1", 939.115, 389.340],
-  ["TopMetal1", 989.225, 389.340],
-  ["TopMetal1", 1039.335, 389.340],
-  ["TopMetal1", 1089.445, 389.340],
-  ["TopMetal1", 1139.555, 389.340],
-  ["TopMetal1", 1189.665, 389.340],
-  ["TopMetal1", 1239.775, 389.340],
-  ["TopMetal1", 1289.885, 389.340],
-  ["TopMetal1", 1339.995, 389.340],
-  ["TopMetal1", 1390.105, 389.340],
-  ["TopMetal1", 1440.215, 389.340],
-  ["TopMetal1", 1490.325, 389.340],
-  ["TopMetal1", 1540.435, 389.340],
-  ["TopMetal1", 1590.545, 389.340],
-  ["TopMetal1", 1640.655, 389.340],
-  ["TopMetal1", 1690.765, 389.340],
-  ["TopMetal1", 1740.875, 389.340],
-  ["TopMetal1", 37.135, 490.140],
-  ["TopMetal1", 87.245, 490.140],
-  ["TopMetal1", 137.355, 490.140],
-  ["TopMetal1", 187.465, 490.140],
-  ["TopMetal1", 237.575, 490.140],
-  ["TopMetal1", 287.685, 490.140],
-  ["TopMetal1", 337.795, 490.140],
-  ["TopMetal1", 387.905, 490.140],
-  ["TopMetal1", 438.015, 490.140],
-  ["TopMetal1", 488.125, 490.140],
-  ["TopMetal1", 538.235, 490.140],
-  ["TopMetal1", 588.345, 490.140],
-  ["TopMetal1", 638.455, 490.140],
-  ["TopMetal1", 688.565, 490.140],
-  ["TopMetal1", 738.675, 490.140],
-  ["TopMetal1", 788.785, 490.140],
-  ["TopMetal1", 838.895, 490.140],
-  ["TopMetal1", 889.005, 490.140],
-  ["TopMetal1", 939.115, 490.140],
-  ["TopMetal1", 989.225, 490.140],
-  ["TopMetal1", 1039.335, 490.140],
-  ["TopMetal1", 1089.445, 490.140],
-  ["TopMetal1", 1139.555, 490.140],
-  ["TopMetal1", 1189.665, 490.140],
-  ["TopMetal1", 1239.775, 490.140],
-  ["TopMetal1", 1289.885, 490.140],
-  ["TopMetal1", 1339.995, 490.140],
-  ["TopMetal1", 1390.105, 490.140],
-  ["TopMetal1", 1440.215, 490.140],
-  ["TopMetal1", 1490.325, 490.140],
-  ["TopMetal1", 1540.435, 490.140],
-  ["TopMetal1", 1590.545, 490.140],
-  ["TopMetal1", 1640.655, 490.140],
-  ["TopMetal1", 1690.765, 490.140],
-  ["TopMetal1", 1740.875, 490.140],
-  ["TopMetal1", 37.135, 590.940],
-  ["TopMetal1", 87.245, 590.940],
-  ["TopMetal1", 137.355, 590.940],
-  ["TopMetal1", 187.465, 590.940],
-  ["TopMetal1", 237.575, 590.940],
-  ["TopMetal1", 287.685, 590.940],
-  ["TopMetal1", 337.795, 590.940],
-  ["TopMetal1", 387.905, 590.940],
-  ["TopMetal1", 438.015, 590.940],
-  ["TopMetal1", 488.125, 590.940],
-  ["TopMetal1", 538.235, 590.940],
-  ["TopMetal1", 588.345, 590.940],
-  ["TopMetal1", 638.455, 590.940],
-  ["TopMetal1", 688.565, 590.940],
-  ["TopMetal1", 738.675, 590.940],
-  ["TopMetal1", 788.785, 590.940],
-  ["TopMetal1", 838.895, 590.940],
-  ["TopMetal1", 889.005, 590.940],
-  ["TopMetal1", 939.115, 590.940],
-  ["TopMetal1", 989.225, 590.940],
-  ["TopMetal1", 1039.335, 590.940],
-  ["TopMetal1", 1089.445, 590.940],
-  ["TopMetal1", 1139.555, 590.940],
-  ["TopMetal1", 1189.665, 590.940],
-  ["TopMetal1", 1239.775, 590.940],
-  ["TopMetal1", 1289.885, 590.940],
-  ["TopMetal1", 1339.995, 590.940],
-  ["TopMetal1", 1390.105, 590.940],
-  ["TopMetal1", 1440.215, 590.940],
-  ["TopMetal1", 1490.325, 590.940],
-  ["TopMetal1", 1540.435, 590.940],
-  ["TopMetal1", 1590.545, 590.940],
-  ["TopMetal1", 1640.655, 590.940],
-  ["TopMetal1", 1690.765, 590.940],
-  ["TopMetal1", 1740.875, 590.940],
-  ["TopMetal1", 37.135, 691.740],
-  ["TopMetal1", 87.245, 691.740],
-  ["TopMetal1", 137.355, 691.740],
-  ["TopMetal1", 187.465, 691.740],
-  ["TopMetal1", 237.575, 691.740],
-  ["TopMetal1", 287.685, 691.740],
-  ["TopMetal1", 337.795, 691.740],
-  ["TopMetal1", 387.905, 691.740],
-  ["TopMetal1", 438.015, 691.740],
-  ["TopMetal1", 488.125, 691.740],
-  ["TopMetal1", 538.235, 691.740],
-  ["TopMetal1", 588.345, 691.740],
-  ["TopMetal1", 638.455, 691.740],
-  ["TopMetal1", 688.565, 691.740],
-  ["TopMetal1", 738.675, 691.740],
-  ["TopMetal1", 788.785, 691.740],
-  ["TopMetal1", 838.895, 691.740],
-  ["TopMetal1", 889.005, 691.740],
-  ["TopMetal1", 939.115, 691.740],
-  ["TopMetal1", 989.225, 691.740],
-  ["TopMetal1", 1039.335, 691.740],
-  ["TopMetal1", 1089.445, 691.740],
-  ["TopMetal1", 1139.555, 691.740],
-  ["TopMetal1", 1189.665, 691.740],
-  ["TopMetal1", 1239.775, 691.740],
-  ["TopMetal1", 1289.885, 691.740],
-  ["TopMetal1", 1339.995, 691.740],
-  ["TopMetal1", 1390.105, 691.740],
-  ["TopMetal1", 1440.215, 691.740],
-  ["TopMetal1", 1490.325, 691.740],
-  ["TopMetal1", 1540.435, 691.740],
-  ["TopMetal1", 1590.545, 691.740],
-  ["TopMetal1", 1640.655, 691.740],
-  ["TopMetal1", 1690.765, 691.740],
-  ["TopMetal1", 1740.875, 691.740],
-  ["TopMetal1", 37.135, 792.540],
-  ["TopMetal1", 87.245, 792.540],
-  ["TopMetal1", 137.355, 792.540],
-  ["TopMetal1", 187.465, 792.540],
-  ["TopMetal1", 237.575, 792.540],
-  ["TopMetal1", 287.685, 792.540],
-  ["TopMetal1", 337.795, 792.540],
-  ["TopMetal1", 387.905, 792.540],
-  ["TopMetal1", 438.015, 792.540],
-  ["TopMetal1", 488.125, 792.540],
-  ["TopMetal1", 538.235, 792.540],
-  ["TopMetal1", 588.345, 792.540],
-  ["TopMetal1", 638.455, 792.540],
-  ["TopMetal1", 688.565, 792.540],
-  ["TopMetal1", 738.675, 792.540],
-  ["TopMetal1", 788.785, 792.540],
-  ["TopMetal1", 838.895, 792.540],
-  ["TopMetal1", 889.005, 792.540],
-  ["TopMetal1", 939.115, 792.540],
-  ["TopMetal1", 989.225, 792.540],
-  ["TopMetal1", 1039.335, 792.540],
-  ["TopMetal1", 1089.445, 792.540],
-  ["TopMetal1", 1139.555, 792.540],
-  ["TopMetal1", 1189.665, 792.540],
-  ["TopMetal1", 1239.775, 792.540],
-  ["TopMetal1", 1289.885, 792.540],
-  ["TopMetal1", 1339.995, 792.540],
-  ["TopMetal1", 1390.105, 792.540],
-  ["TopMetal1", 1440.215, 792.540],
-  ["TopMetal1", 1490.325, 792.540],
-  ["TopMetal1", 1540.435, 792.540],
-  ["TopMetal1", 1590.545, 792.540],
-  ["TopMetal1", 1640.655, 792.540],
-  ["TopMetal1", 1690.765, 792.540],
-  ["TopMetal1", 1740.875, 792.540],
-  ["TopMetal1", 37.135, 893.340],
-  ["TopMetal1", 87.245, 893.340],
-  ["TopMetal1", 137.355, 893.340],
-  ["TopMetal1", 187.465, 893.340],
-  ["TopMetal1", 237.575, 893.340],
-  ["TopMetal1", 287.685, 893.340],
-  ["TopMetal1", 337.795, 893.340],
-  ["TopMetal1", 387.905, 893.340],
-  ["TopMetal1", 438.015, 893.340],
-  ["TopMetal1", 488.125, 893.340],
-  ["TopMetal1", 538.235, 893.340],
-  ["TopMetal1", 588.345, 893.340],
-  ["TopMetal1", 638.455, 893.340],
-  ["TopMetal1", 688.565, 893.340],
-  ["TopMetal1", 738.675, 893.340],
-  ["TopMetal1", 788.785, 893.340],
-  ["TopMetal1", 838.895, 893.340],
-  ["TopMetal1", 889.005, 893.340],
-  ["TopMetal1", 939.115, 893.340],
-  ["TopMetal1", 989.225, 893.340],
-  ["TopMetal1", 1039.335, 893.340],
-  ["TopMetal1", 1089.445, 893.340],
-  ["TopMetal1", 1139.555, 893.340],
-  ["TopMetal1", 1189.665, 893.340],
-  ["TopMetal1", 1239.775, 893.340],
-  ["TopMetal1", 1289.885, 893.340],
-  ["TopMetal1", 1339.995, 893.340],
-  ["TopMetal1", 1390.105, 893.340],
-  ["TopMetal1", 1440.215, 893.340],
-  ["TopMetal1", 1490.325, 893.340],
-  ["TopMetal1", 1540.435, 893.340],
-  ["TopMetal1", 1590.545, 893.340],
-  ["TopMetal1", 1640.655, 893.340],
-  ["TopMetal1", 1690.765, 893.340],
-  ["TopMetal1", 1740.875, 893.340],
-  ["TopMetal1", 37.135, 994.140],
-  ["TopMetal1", 87.245, 994.140],
-  ["TopMetal1", 137.355, 994.140],
-  ["TopMetal1", 187.465, 994.140],
-  ["TopMetal1", 237.575, 994.140],
-  ["TopMetal1", 287.685, 994.140],
-  ["TopMetal1", 337.795, 994.140],
-  ["TopMetal1", 387.905, 994.140],
-  ["TopMetal1", 438.015, 994.140],
-  ["TopMetal1", 488.125, 994.140],
-  ["TopMetal1", 538.235, 994.140],
-  ["TopMetal1", 588.345, 994.140],
-  ["TopMetal1", 638.455, 994.140],
-  ["TopMetal1", 688.565, 994.140],
-  ["TopMetal1", 738.675, 994.140],
-  ["TopMetal1", 788.785, 994.140],
-  ["TopMetal1", 838.895, 994.140],
-  ["TopMetal1", 889.005, 994.140],
-  ["TopMetal1", 939.115, 994.140],
-  ["TopMetal1", 989.225, 994.140],
-  ["TopMetal1", 1039.335, 994.140],
-  ["TopMetal1", 1089.445, 994.140],
-  ["TopMetal1", 1139.555, 994.140],
-  ["TopMetal1", 1189.665, 994.140],
-  ["TopMetal1", 1239.775, 994.140],
-  ["TopMetal1", 1289.885, 994.140],
-  ["TopMetal1", 1339.995, 994.140],
-  ["TopMetal1", 1390.105, 994.140],
-  ["TopMetal1", 1440.215, 994.140],
-  ["TopMetal1", 1490.325, 994.140],
-  ["TopMetal1", 1540.435, 994.140],
-  ["TopMetal1", 1590.545, 994.140],
-  ["TopMetal1", 1640.655, 994.140],
-  ["TopMetal1", 1690.765, 994.140],
-  ["TopMetal1", 1740.875, 994.140],
-  ["TopMetal1", 37.135, 1094.940],
-  ["TopMetal1", 87.245, 1094.940],
-  ["TopMetal1", 137.355, 1094.940],
-  ["TopMetal1", 187.465, 1094.940],
-  ["TopMetal1", 237.575, 1094.940],
-  ["TopMetal1", 287.685, 1094.940],
-  ["TopMetal1", 337.795, 1094.940],
-  ["TopMetal1", 387.905, 1094.940],
-  ["TopMetal1", 438.015, 1094.940],
-  ["TopMetal1", 488.125, 1094.940],
-  ["TopMetal1", 538.235, 1094.940],
-  ["TopMetal1", 588.345, 1094.940],
-  ["TopMetal1", 638.455, 1094.940],
-  ["TopMetal1", 688.565, 1094.940],
-  ["TopMetal1", 738.675, 1094.940],
-  ["TopMetal1", 788.785, 1094.940],
-  ["TopMetal1", 838.895, 1094.940],
-  ["TopMetal1", 889.005, 1094.940],
-  ["TopMetal1", 939.115, 1094.940],
-  ["TopMetal1", 989.225, 1094.940],
-  ["TopMetal1", 1039.335, 1094.940],
-  ["TopMetal1", 1089.445, 1094.940],
-  ["TopMetal1", 1139.555, 1094.940],
-  ["TopMetal1", 1189.665, 1094.940],
-  ["TopMetal1", 1239.775, 1094.940],
-  ["TopMetal1", 1289.885, 1094.940],
-  ["TopMetal1", 1339.995, 1094.940],
-  ["TopMetal1", 1390.105, 1094.940],
-  ["TopMetal1", 1440.215, 1094.940],
-  ["TopMetal1", 1490.325, 1094.940],
-  ["TopMetal1", 1540.435, 1094.940],
-  ["TopMetal1", 1590.545, 1094.940],
-  ["TopMetal1", 1640.655, 1094.940],
-  ["TopMetal1", 1690.765, 1094.940],
-  ["TopMetal1", 1740.875, 1094.940],
-  ["TopMetal1", 37.135, 1195.740],
-  ["TopMetal1", 87.245, 1195.740],
-  ["TopMetal1", 137.355, 1195.740],
-  ["TopMetal1", 187.465, 1195.740],
-  ["TopMetal1", 237.575, 1195.740],
-  ["TopMetal1", 287.685, 1195.740],
-  ["TopMetal1", 337.795, 1195.740],
-  ["TopMetal1", 387.905, 1195.740],
-  ["TopMetal1", 438.015, 1195.740],
-  ["TopMetal1", 488.125, 1195.740],
-  ["TopMetal1", 538.235, 1195.740],
-  ["TopMetal1", 588.345, 1195.740],
-  ["TopMetal1", 638.455, 1195.740],
-  ["TopMetal1", 688.565, 1195.740],
-  ["TopMetal1", 738.675, 1195.740],
-  ["TopMetal1", 788.785, 1195.740],
-  ["TopMetal1", 838.895, 1195.740],
-  ["TopMetal1", 889.005, 1195.740],
-  ["TopMetal1", 939.115, 1195.740],
-  ["TopMetal1", 989.225, 1195.740],
-  ["TopMetal1", 1039.335, 1195.740],
-  ["TopMetal1", 1089.445, 1195.740],
-  ["TopMetal1", 1139.555, 1195.740],
-  ["TopMetal1", 1189.665, 1195.740],
-  ["TopMetal1", 1239.775, 1195.740],
-  ["TopMetal1", 1289.885, 1195.740],
-  ["TopMetal1", 1339.995, 1195.740],
-  ["TopMetal1", 1390.105, 1195.740],
-  ["TopMetal1", 1440.215, 1195.740],
-  ["TopMetal1", 1490.325, 1195.740],
-  ["TopMetal1", 1540.435, 1195.740],
-  ["TopMetal1", 1590.545, 1195.740],
-  ["TopMetal1", 1640.655, 1195.740],
-  ["TopMetal1", 1690.765, 1195.740],
-  ["TopMetal1", 1740.875, 1195.740],
-]
-# end power sources
