@@ -139,3 +139,66 @@ flow run that covers it. Runs named ``test=...`` are runs of the top-level testb
        transition at 0.20 ns.
      - ``make clock-lead`` and ``make clock-slew`` on the layout of the clean run of 3b440fd (run
        record "Sign-off from a clean checkout", The project's own checks)
+
+Release 1.2
+-----------
+
+The plan of the release 1.2 change (specification, section Release 1.2 change) was reviewed in the same
+way before the ECO was signed off, by a reviewer who had no part in it and was given the requirements,
+the specification and the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A chain P, X, N loses X. If N's scan input moves onto X's scan input net and the hold buffers
+       after X are swept with X, the new hop P to N lacks both X's clock-to-output delay and those
+       buffers and can miss hold in shift mode by about 0.2 ns at the fast corner. Two removed flops in
+       a row, bridged from the release 1.1 chain list, would leave N's scan input undriven.
+     - medium
+     - The ECO moves each removed flop's scan loads, buffers included, onto its scan input net one flop
+       at a time on the current netlist, so both hops keep their buffers and runs of removed flops
+       bridge in turn. The ECO extracts and repairs hold only where it misses.
+     - sign-off's hold slack in shift mode at the fast corner and ``structure`` (no undriven net) on
+       the ECO layout, ``make window-own-checks`` (scan shift through every chain at its new length)
+   * - E2
+     - Removing ``reserved`` from ``dwell_tag_t`` moves the window bits from ``dwell_tag[38:37]`` to
+       ``[37:36]``, so the layout's ``dwell_tag[37]`` holds window bit 0 and the patched synthesis's
+       ``dwell_tag[37]`` holds window bit 1. A check that pairs registers by name pairs the wrong bits.
+     - medium
+     - None in the RTL, since keeping the unused field would be dead code. Sign-off's equivalence
+       check matches renamed registers, and the plan gives both names.
+     - ``equiv`` of the ECO configuration: the next state of all 5,011 registers proved equal to the
+       patched synthesis
+   * - E3
+     - The range argument said each windowed component lies in -16,384 to 16,383, but
+       ``I = 32,767`` gives +16,384, and it said a twiddle adds at most two, but the largest rounded
+       factor (1.0000282) adds 2.6 at twiddle 2. The bounds from twiddle 2 on were 2 to 8 low.
+     - low
+     - The sentences and the last five bounds are corrected (stage 6 370,784, ``A[k]`` 2,148,137,104),
+       all still within their widths.
+     - the testbench's full-scale tone on code 3 against the model (``test=windows``)
+   * - E4
+     - The noise in each bin scales with ``sum(W[n]^2)``: 23.63 for Hann and 16.00 for code 3. A
+       ``NOISE`` level set for Hann removes 1.48 times the code 3 noise, and a tone at noise level
+       read about 27% low in signal power in the reviewer's model runs.
+     - low
+     - The specification gives the four noise gains and says that a stream which mixes codes must apply
+       a matched ``NOISE`` at each change of code. The block is unchanged, as asked.
+     - documents only (specification, section Window; integration notes); no test
+   * - E5
+     - The ``ID`` register reads ``0x534D4501`` in both releases, so software cannot tell whether code
+       3 is Hann with a flag or rectangular at half gain, and software that polled
+       ``RESERVED_WINDOW`` now reads 0. The requirements name three window tables, and release 1.2 has
+       four.
+     - low
+     - None in the block, since the change keeps every register but ``STATUS`` bit 2. The integration
+       notes tell the chip how the releases differ at the ports and registers, and the fourth table
+       is recorded as a change to the requirements' three.
+     - documents only (integration notes, README)

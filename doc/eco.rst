@@ -25,7 +25,7 @@ What a change consists of
      - ``eco/rtl.patch`` (``rtl/`` and the ROM generator ``model/tables.py``)
      - applied to a copy; the frozen ``rtl/`` is never edited
    * - testbench and model patch
-     - ``eco/bench.patch`` (``tb/``, ``model/``, ``design.json``)
+     - ``eco/bench.patch`` (``tb/``, ``tests/unit/``, ``model/``, ``design.json``)
      - written from the specification by an engineer who did not write the RTL patch
    * - patch order
      - ``eco/series``

@@ -198,27 +198,34 @@ are given below as the largest magnitude of a complex value, with the range of t
      - 92,692
      - 131,071 (18 bits)
    * - twiddle 2 (``sat_18`` never acts)
-     - 92,694
+     - 92,696
      - 131,071 (18 bits)
    * - stage 5
-     - 185,388
+     - 185,392
      - 262,143 (19 bits)
    * - stage 6, FFT output
-     - 370,776
+     - 370,784
      - 524,287 (20 bits)
    * - ``p_s[k]``
-     - 537,011,102
+     - 537,034,276
      - 2^32 - 1
    * - ``A[k]``, four frames
-     - 2,148,044,408
+     - 2,148,137,104
      - 2^32 - 1, so the saturation never acts
 
-After the window each component lies in -16,384 to 16,383, and stages 1 and 2 keep it there, since
+After the window each component lies in -16,384 to 16,384, and stages 1 and 2 keep it there, since
 each halves a sum of two. A complex value's magnitude is then at most 16,384 times the square root of
-two. A twiddle product is a rotation and adds at most two to it for its rounding, and each butterfly of
-stages 3 to 6 at most doubles it. A component never exceeds the magnitude, so no step of code 3
+two. A twiddle product rotates it, scales it by at most 1.0000282 (the largest rounded factor) and adds
+at most 0.71 for its rounding, and each butterfly of stages 3 to 6 at most doubles it. A component never exceeds the magnitude, so no step of code 3
 saturates. A full-scale tone on code 3 reaches 370,728 in one bin (64 times 16,384 times the square root
 of two, over four).
+
+The noise that reaches a bin depends on the table as well. For white noise, the mean of ``A[k]`` is
+proportional to ``sum(W[n]^2) / 65536^2``, which is 23.63 for Hann, 25.04 for Hamming, 19.19 for
+Blackman and 16.00 for table 3. A ``NOISE`` level set for Hann is therefore 1.48 times too high for
+code 3. The window code comes with each dwell and ``NOISE`` only
+with an apply, so a stream that mixes codes must apply a matched ``NOISE`` at each change of code, or
+accept the difference.
 
 FFT
 ~~~
@@ -929,9 +936,9 @@ Every cell that the change does not name keeps its master, place and orientation
      - 8
    * - logic removed
      - the gates, repair buffers and ties that served only those registers (the reserved-window
-       decode, the event handshake, the sticky bit's set and clear), found by sweeping cells without a
-       load
-     - about 10
+       decode, the event handshake, the sticky bit's set and clear), found by sweeping logic and tie
+       cells without a load; diodes, decaps and fillers have no output and are left alone
+     - 10
    * - inputs tied
      - the read multiplexer's input from ``sticky[1]`` goes to a new low tie; in the next-state logic of
        the two window tag bits (``dwell_tag[37]`` and ``[38]``) the NAND3 input from the other code bit,
@@ -965,10 +972,24 @@ Placement, routing and timing
 The new cells are placed at the pins they serve and legalized with every other cell locked, so no
 existing cell moves. The fillers are taken out for that and put back afterwards. Global routing gives
 the guides, and the detailed router draws only the nets whose wires were cleared: every net on a
-removed, rewired or new cell, about 40 nets. No placement, clock tree or full detailed routing runs
-again. The ECO then extracts as sign-off does and repairs only what misses.
+removed, rewired or new cell, 37 nets. The router also moves some neighbouring wires to make room, so
+sign-off counts 110 nets whose wiring differs from release 1.1. Antennas are checked and repaired after
+the route. No placement, clock tree or full detailed routing runs again. The ECO then extracts as
+sign-off does and repairs only what misses (nothing did in the runs so far).
 
 The new gate adds one AO21 to the path from ``u_corner_turn.ct_window`` through the ROM into
-``operand_coefficient[15]``. That path starts a cycle ahead of the window multiplier and ends at its
-operand register, so it does not lengthen the multiplier's own stages. The removed registers lighten
-their clock leaves by one sink each, and the bridged scan nets are timed in shift mode.
+``operand_coefficient[15]``, after the ROM's last gate and straight into the register, which has no
+enable. That path starts a cycle ahead of the window multiplier and ends at its operand register, so it
+does not lengthen the multiplier's own stages. It keeps 3.28 ns of setup slack at the slow corner on the
+ECO's own extraction. The removed registers lighten their clock leaves by one sink each.
+
+A bridge keeps the buffers on both sides of the removed flop: those before it stay on its scan input
+net, and those after it move with the successor. The hop loses one clock-to-output delay, so the
+bridged nets are timed for hold in shift mode at the fast corner by sign-off, and the ECO repairs
+them only if they miss.
+
+Removing ``reserved`` from ``dwell_tag_t`` moves ``window`` down one bit, so the patched RTL's
+synthesis names the tag registers ``dwell_tag[37:36]`` where the layout keeps ``dwell_tag[38:37]``.
+Synthesis also names some of the FFT's stage 3 delay registers differently from release 1.1. The
+equivalence check matches renamed registers, and proved the next state of every one of the layout's
+5,011 registers against the patched synthesis, so the layout keeps its names.

@@ -83,6 +83,7 @@ ci: $(BUILD)
 	$(MAKE) unit
 	$(MAKE) unit-faults
 	$(MAKE) signoff-ci
+	$(MAKE) window-ci
 	$(MAKE) flow-ci
 	$(MAKE) flow-ci-faults
 	$(MAKE) place

@@ -2,6 +2,7 @@
 include = ["signoff/recife_sme.limits.toml", "signoff/recife_sme.common.toml"]
 design = "design.json"
 patience = 4
+power.workload = "test=workload"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/recife_sme/base/1_2_yosys.v"

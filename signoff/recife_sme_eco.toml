@@ -2,6 +2,7 @@
 include = ["signoff/recife_sme.limits.toml", "signoff/recife_sme.common.toml"]
 design = "$tree/design.json"
 patience = 4
+power.workload = "test=workload,cases="
 
 [vars]
 tree = "build/window_eco/tree"
