@@ -339,3 +339,58 @@ see a clock gate that stays open too long (see Mutants). It does not judge
 ``CORE_RESET`` in the few cycles after an APB reset, while the core's state passes the synchronizer
 again. The exact cycle of a copy cannot be seen at the ports, so the boundary test judges the switch to
 within the request's crossing time, taken as 12 ``clk`` cycles.
+
+Release 1.2 testbench
+---------------------
+
+Release 1.2 keeps the frozen testbench, cases and model of release 1.1 and changes them by
+``eco/bench.patch``, which ``make window-tree`` applies to a copy together with the RTL patch. The
+patch was written from the specification, apart from the RTL patch, and its cases are generated in
+the copy by the patched model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2
+   * - reference model
+     - Code 3 uses table 3, built from the storage rule (every entry 32768), not read from the ROM
+       generator. The reserved-window event is gone.
+   * - model self-check
+     - Table 3 is 32768 throughout and the ROM generator's table 3 equals the model's. 302 full-scale
+       frames on code 3 stay within every bound of the range table without saturation, and the constant
+       frame reaches 370,727.6. On-bin tones on code 3 give the exact velocity and a width of 0.
+   * - ``windows`` case
+     - Eight back-to-back dwells with codes 0, 3, 1, 3, 2, 3, 3, 0, so code 3 follows every code and
+       every code follows code 3, with full-scale tones on code 3 at bins 0, -32 and 16. The generator
+       checks that no FFT or power saturation acts on code 3.
+   * - ``framing`` case
+     - Gains a code 3 dwell without ``s_last`` followed by 255 surplus samples, which must queue no
+       marker.
+   * - ``+test=windows``
+     - Checks every word of the ``windows`` case against the model, that all four codes start dwells,
+       that ``STATUS`` bit 2 stays 0 and that a write of 1 to it is ignored, then runs the
+       ``extremes`` case. It takes the place of ``+test=extremes`` in the bench's list, which holds
+       twelve runs at most.
+   * - every run
+     - ``STATUS`` bit 2 reads 0 wherever the bench reads ``STATUS``. The framing run expects 0x2 after
+       its code 3 dwells, and writes of 0x4 and 0xD leave ``FRAMING_ERROR`` as it is and bit 2 at 0.
+   * - case folder
+     - ``+cases=FOLDER/``, by default ``tests/cases/``, since sign-off runs the simulation from the
+       repository root and the copy's cases lie under ``build/``.
+   * - unit benches
+     - ``sample_in`` carries code 3 in the bank tag; ``apb_regs`` and ``config_core`` have one event;
+       ``corner_turn`` takes tag codes 0 to 3; ``front_end`` and ``window`` check code 3 against the
+       model, the window unit with full-scale and random frames on all four codes.
+
+Applied alone to the release 1.1 RTL, the patched bench fails: ``test=windows`` on the code 3 words
+and on ``STATUS`` bit 2 (0x4), ``test=framing`` on its code 3 words and three ``STATUS`` checks, the
+model self-check on the ROM generator's table 3, and the window, front end and sample port unit runners.
+
+The unit benches of ``apb_regs``, ``config_core`` and ``corner_turn`` also pass on the release 1.1
+RTL, since no event source is left for bit 2 at their level; only the top-level bench shows that
+change. The stall runs still use codes 0 to 2 only, so code 3 is not run under ``m_ready``
+back-pressure. Two further mutant draws (seeds 2 and 3) on the patched RTL also passed their
+thresholds, but showed survivors in units the change does not touch (a Booth digit of the whitener
+multiplier, missing resets in ``window``, ``corner_turn``, ``moment`` and ``sync_cell``, clock-gate
+pins, the FFT's counter). They are listed here and were not addressed.
