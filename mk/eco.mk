@@ -53,7 +53,7 @@ WINDOW_VIEWS = $(BUILD)/views_window
 WINDOW_ON_LAYOUT = FINAL_ODB=$(WINDOW_RESULTS)/6_final.odb LEAD_SPEF=$(WINDOW_SIGNOFF)/parasitics
 WINDOW_STEPS = window-signoff-run window-own-checks window-clock-lead window-xcheck window-views window-views-check
 
-.PHONY: window-signoff $(WINDOW_STEPS) window-ci window-faults
+.PHONY: window-signoff $(WINDOW_STEPS) window-ci window-unit window-faults
 
 window-signoff:
 	+@$(call run_each,window-signoff,$(WINDOW_STEPS))
@@ -87,3 +87,18 @@ window-faults:
 # what CI runs of the ECO
 window-ci: window-tree
 	signoff run $(WINDOW_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_window_ci
+
+# the patched unit benches in the copy, each runner from the copy's root
+window-unit:
+	test -f $(WINDOW_TREE)/design.json || $(MAKE) window-tree
+	@mkdir -p $(WINDOW_DIR)/unit
+	@count=0; \
+	for runner in $(WINDOW_TREE)/tests/unit/*.sh; do \
+	  [ "$$(basename $$runner)" = common.sh ] && continue; \
+	  count=$$((count + 1)); \
+	  echo "window-unit: $$runner"; \
+	  bash $$runner > $(WINDOW_DIR)/unit/$$(basename $$runner .sh).log 2>&1 || \
+	    { tail -20 $(WINDOW_DIR)/unit/$$(basename $$runner .sh).log; echo "window-unit: $$runner FAILED"; exit 1; }; \
+	done; \
+	[ $$count -eq 12 ] || { echo "window-unit: $$count runners found, expected 12"; exit 1; }
+	@echo "window-unit: all passed"

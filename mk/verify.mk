@@ -84,6 +84,7 @@ ci: $(BUILD)
 	$(MAKE) unit-faults
 	$(MAKE) signoff-ci
 	$(MAKE) window-ci
+	$(MAKE) window-unit
 	$(MAKE) flow-ci
 	$(MAKE) flow-ci-faults
 	$(MAKE) place

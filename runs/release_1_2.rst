@@ -1,0 +1,135 @@
+Release 1.2
+===========
+
+Release 1.2 makes window code 3 a rectangular window at half gain and retires ``STATUS`` bit 2, as a
+functional ECO on release 1.1's signed-off layout (Recife-SME specification, Release 1.2 change;
+Recife-SME late changes). Every run below started from ``final/6_final.odb`` of release 1.1, as
+``make signoff`` builds it: the working build's copy of it is byte for byte the release 1.1 run's
+(md5 ``9799896d2b3d9b8a48637253520e66bc``).
+
+First ECO runs
+--------------
+
+The first run of ``eco/window_eco.tcl`` stopped after tying the sticky bit's read input low:
+
+.. code-block:: text
+
+   [ERROR ODB-0369] Attempt to connect iterm of dont_touch instance
+   Error: window_eco.tcl, 225 ODB-0369
+
+No cell of the database is dont-touch. The script had listed the sticky bit's loads before the sweep
+of dead logic, and one of them, the sticky bit's own next-state gate, was destroyed by the sweep, so
+the script touched a freed object. The loads are now taken after the sweep, and the script requires
+exactly one, the read multiplexer. The second run stopped in its own report (``STA-0100``,
+``report_checks -through`` given a database instance instead of a pin). The third stopped while
+tracing the chains for the scan report:
+
+.. code-block:: text
+
+   [ERROR FLW-0987] chain 0: 0 scan loads on u_window.in_phase.coefficient\[4\]
+
+A repair buffer on that register's output drives both its functional loads and the next flop's scan
+input, and the trace followed only buffers that serve scan inputs alone. The trace now follows any
+buffer to the next scan input or to the chain's output port, and requires exactly one. The bridging
+keeps the stricter rule, so that no functional load moves. The fourth run completed; the stage took
+11 min 45 s, of which 7 min were the script, 3 min 50 s the flow's final report and 9 s the GDS.
+
+The ECO run
+-----------
+
+.. code-block:: text
+
+   window_eco: scan bridged around u_apb_regs.sticky[1]: u_apb_regs.sticky\[0\]$_DFF_PN0_/SCD now on next_coef\[39\]
+   window_eco: dwell_tag[37]: _133478_/C tied high
+   window_eco: dwell_tag[38]: _191851_/B tied high
+   window_eco: u_window.operand_coefficient[15] takes bit 15 of table 3 through window_eco_table3
+   window_eco: removed 18 cells
+   window_eco: _131317_/B1 tied low
+   window_eco: wires cleared on 37 nets
+   window_eco: extracted, setup 0.145 ns, hold 0.034 ns, 0 slew or capacitance misses
+   window_eco: chain 3, clk, 671 flops
+   window_eco: chain 4, clk, 670 flops
+   window_eco: chain 7, apb_pclk, 282 flops
+
+Nothing missed on the ECO's own extraction, so no repair ran. The path through the new AO21 keeps
+3.281 ns of setup slack at the slow corner. A second run of the script after a rewrite of its
+legalization step gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - ECO run
+   * - cells removed
+     - 8 registers and about 10 cells
+     - 18 (8 registers, 8 gates, 2 repair buffers)
+   * - cells added
+     - 3
+     - 3 (``sg13g2_tielo``, ``sg13g2_tiehi``, ``sg13g2_a21o_1``)
+   * - cells resized, moved
+     - 0, 0
+     - 0, 0
+   * - nets rerouted
+     - about 40 cleared
+     - 37 cleared; sign-off counts 110 whose wiring differs
+   * - chains 3, 4 and 7
+     - 671, 670 and 282 flops
+     - 671, 670 and 282 flops
+
+Sign-off of the ECO
+-------------------
+
+``signoff run signoff/recife_sme_eco.toml --record`` on the working build's ECO layout (31 min):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        8 of 8 items passed
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS recife_sme_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``equiv`` proved the next state of all 5,011 registers of the layout against the patched RTL's
+synthesis, although synthesis names the window tag bits and some FFT stage 3 registers differently
+(design review, E2). ``frozen`` kept ports, pins, pin order, outline, placement and the clock tree,
+less the 18 removed cells and the 8 removed clock sinks listed under ``except``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - ECO
+   * - setup slack, func at slow (ns)
+     - +0.1453
+     - +0.1454
+   * - setup slack, shift at slow (ns)
+     - +3.151
+     - +3.154
+   * - hold slack, shift at fast (ns)
+     - +0.0394
+     - +0.0400
+   * - ``power_mw``
+     - 50.05
+     - 50.01
+   * - ``cell_area_um2``
+     - 813,107
+     - 812,545
+   * - placed cells, registers
+     - 58,179, 4,979
+     - 58,164, 4,971
+   * - wire length (µm), vias
+     - 2,179,922, 371,864
+     - 2,178,230, 371,721
+   * - static IR drop
+     - 0.037%
+     - 0.037%
+
+On the same layout: ``make window-xcheck`` (555 samples, none unknown), ``make scan-shift`` on the
+ECO's chains (eight chains, 128 bits each, no mismatch, lengths as in the ECO's chain report) and
+``make window-clock-lead`` (branch means 0.031 and 0.014 ns apart at slow and fast, least SRAM lead
+0.668 and 0.273 ns) passed.
