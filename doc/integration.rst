@@ -3,20 +3,70 @@ Recife-SME integration notes
 
 Recife-SME is one flat hard block, 1.4 times as wide as it is tall, with six SRAM macros inside. It
 takes range gates on a sample stream at its west edge, returns moments at its east edge, and is
-configured over APB3 at its north edge. You place it as a macro, feed its TopMetal1 supply pins from your
-TopMetal2 straps, drive its two clocks and two resets, and time its ports with the views that
-``make views`` writes. The ports and registers are specified in the interface document, and the
-floorplan, grid and clock tree in the floorplan document.
+configured over APB3 at its north edge. You place it as a macro, feed its TopMetal1 supply pins from
+your TopMetal2 straps, drive its two clocks and two resets, and time its ports with the views that
+``make window-views`` writes for release 1.2. The ports and registers are specified in the interface
+document, and the floorplan, grid and clock tree in the floorplan document.
 
-These notes describe release 1.1. It has release 1.0's RTL, outline, pins, modes and port budgets,
-with a new clock tree, shared tie cells, a new layer RC fit and a branch balance after routing. The
-layout comes from ``make signoff`` with seven flow threads in a fresh clone of f9aa3ef, whose
-checkout was brought to 12d10cc for the post-route stage and sign-off, commits that change no input
-of the flow stages. Every figure below comes from that run, the release 1.1 run, or from the views
-built from its database, unless it says otherwise. Sign-off and every one of the project's own
-checks passed on that layout. Figures marked *estimate* rest on
-the typical corner alone or on the SRAMs' abstract views. The views and their check are recorded in
-the run record "Hand-off views". Targets come from the specification and are final.
+These notes describe release 1.2. It is release 1.1's layout with one functional ECO, which makes
+window code 3 a rectangular window and retires ``STATUS`` bit 2 (Recife-SME specification, Release 1.2
+change). The ECO removed 18 cells, the eight registers of the retired status event and ten cells that
+served only them. It added three (two tie cells and an AO21 on bit 15 of the window ROM output) and
+moved none, so the outline, the pins, the supply pins and the clock tree are those of release 1.1.
+Release 1.1 itself has release 1.0's RTL, outline, pins, modes and port budgets, with a new clock tree,
+shared tie cells, a new layer RC fit and a branch balance after routing.
+
+Every figure below comes from the release 1.2 ECO layout and its views (run record Release 1.2),
+built in the release 1.2 run, unless it says otherwise. The ECO's sign-off passed on that layout. So
+did the project's own checks of the layout (scan shift, idle power, clock-path transition, TopMetal2
+spacing, current density, clock branch balance and SRAM lead, and the check of the views) and the
+four-state reset check on the release 1.2 RTL. Figures marked *estimate* rest on the typical corner
+alone or on the SRAMs' abstract views. Targets come from the specification and are final.
+
+Changes from release 1.1
+------------------------
+
+Only the window code 3 behaviour, one status bit and three scan chains change at the block's ports
+and registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - window code 3 on ``s_window``
+     - processed with the Hann table, and sets ``STATUS.RESERVED_WINDOW``
+     - processed with a rectangular table at half gain (``W[n]`` = 32768 for every ``n``)
+   * - ``STATUS`` bit 2
+     - ``RESERVED_WINDOW``, write 1 to clear
+     - reads 0 and ignores writes
+   * - ``ID``
+     - 0x534D4501
+     - 0x534D4501, unchanged
+   * - scan chains 3, 4 and 7
+     - 673, 672 and 286 flip-flops
+     - 671, 670 and 282 flip-flops
+   * - scan flip-flops in all
+     - 4,979
+     - 4,971
+
+The noise that reaches each bin depends on the window table. For white noise it scales with the
+table's noise gain, which is 23.63 for Hann (code 0), 25.04 for Hamming (code 1), 19.19 for Blackman
+(code 2) and 16.00 for the rectangular table (code 3). ``NOISE`` changes only with an apply, while the
+code comes with every dwell, so a ``NOISE`` level set for one code is wrong for another. A level set for
+Hann is 1.48 times too high for code 3. When the stream changes code, software must apply ``NOISE``
+again, scaled by the ratio of the two gains, or accept the difference.
+
+Software that polled ``RESERVED_WINDOW`` to catch code 3 now always reads 0 there. Because the
+block's ``ID`` is unchanged, it cannot tell release 1.1 from release 1.2, and software must take the
+release from the chip's own identification. Scan patterns must be generated again on the release 1.2
+netlist, because chains 3, 4 and 7 are shorter.
+
+Everything else at the ports is unchanged. The pins, outline, abstract, supply pins, port budgets,
+modes and resets are those of release 1.1, and the LEF view is the same file as release 1.1's, byte for
+byte. No arc of the timing models moved by more than 8.4 ps from release 1.1's (the clock to output of
+``apb_prdata[23]`` at the slow corner), and the insertion delays moved by 3.3 ps at most.
 
 Outline and pins
 ----------------
@@ -32,7 +82,7 @@ Outline and pins
      - 1,736.64 × 1,232.28 µm (1.409:1), 10.08 µm in from the west and east edges, 11.34 µm in
        from the south and north edges
    * - cells
-     - 58,179 standard cells and six SRAM macros, with 89,482 fill cells
+     - 58,164 standard cells and six SRAM macros, with 89,512 fill cells
 
 Every signal pin sits on the die edge. The south edge has none.
 
@@ -106,16 +156,16 @@ as its abstract view, so they are estimates. The power figures are at the typica
      - 0.255 mA/µm on Metal1 (``VSS``), 25.5% of the kit's DC limit, *estimate*
      - ``make current-density``
    * - standard-cell power at full load
-     - 69.37 mW, *estimate*
+     - 69.33 mW, *estimate*
      - ``make idle-power``
    * - standard-cell power when idle
-     - 8.09 mW, 11.7% of full load (at most 15%), *estimate*
+     - 8.06 mW, 11.6% of full load (at most 15%), *estimate*
      - ``make idle-power``
    * - block power at full load, SRAMs included
-     - 97.28 mW, of which 27.93 mW in the SRAMs, *estimate*
+     - 97.26 mW, of which 27.93 mW in the SRAMs, *estimate*
      - ``make idle-power``
    * - block power over the workload run
-     - 50.04 mW, *estimate*
+     - 50.01 mW, *estimate*
      - sign-off ``power``
 
 Clocks
@@ -131,13 +181,14 @@ Each clock has a buffered tree inside the block, and each clock pin drives only 
 unit clock gates and the root of the free-running registers also sit. Below them the tree has 16x
 roots, 8x levels every 200 µm and 4x leaves on up to eight sinks, with no dummy loads or delay
 chains. The four branches are balanced once the tree is built and trimmed again after routing, on
-the extracted parasitics. Their mean arrivals at the slow corner lie 0.034 ns
-apart, against the plan's 0.08 ns (0.015 ns at the fast corner). The floorplan document gives the
+the extracted parasitics. Their mean arrivals at the slow corner lie 0.031 ns
+apart, against the plan's 0.08 ns (0.014 ns at the fast corner). The ECO left the tree as it was,
+apart from the eight clock sinks of the removed registers. The floorplan document gives the
 tree in full (Recife-SME floorplan, Clock tree).
 
 The SRAM clock pins are moved up the tree on purpose, so that each macro is clocked at least 0.6 ns
 before its read registers at the slow corner and 0.2 ns at the fast one, and they set the smallest
-insertion delay of ``clk``. The leads are 0.667 to 0.824 ns at the slow corner and 0.272 to 0.330 ns
+insertion delay of ``clk``. The leads are 0.668 to 0.824 ns at the slow corner and 0.273 to 0.330 ns
 at the fast one (``make clock-lead``).
 
 The port budgets count from the mean clock arrival at the block's registers. The table gives the
@@ -160,58 +211,60 @@ and 0.6 ns for ``apb_pclk``.
      - Port skew (ns)
    * - ``clk``
      - slow
-     - 1.178 to 2.348
-     - 1.882 to 2.327
-     - 2.109
-     - 0.0104
+     - 1.181 to 2.351
+     - 1.881 to 2.330
+     - 2.111
+     - 0.0103
      - 0.256
    * - ``clk``
      - typical
-     - 0.756 to 1.463
-     - 1.173 to 1.461
-     - 1.315
-     - 0.0107
+     - 0.757 to 1.464
+     - 1.173 to 1.462
+     - 1.316
+     - 0.0106
      - 0.168
    * - ``clk``
      - fast
-     - 0.522 to 0.978
-     - 0.791 to 0.976
+     - 0.523 to 0.979
+     - 0.790 to 0.976
      - 0.880
-     - 0.0111
+     - 0.0110
      - 0.109
    * - ``apb_pclk``
      - slow
-     - 0.998 to 1.093
-     - 0.327 to 1.093
-     - 1.106
-     - 0.0114
-     - 0.027
+     - 0.998 to 1.090
+     - 0.327 to 1.090
+     - 1.104
+     - 0.0112
+     - 0.025
    * - ``apb_pclk``
      - typical
-     - 0.642 to 0.699
-     - 0.209 to 0.699
-     - 0.703
-     - 0.0116
-     - 0.018
+     - 0.641 to 0.696
+     - 0.209 to 0.696
+     - 0.701
+     - 0.0114
+     - 0.017
    * - ``apb_pclk``
      - fast
-     - 0.450 to 0.481
-     - 0.146 to 0.481
-     - 0.482
-     - 0.0119
+     - 0.450 to 0.477
+     - 0.146 to 0.477
+     - 0.480
+     - 0.0117
      - 0.016
 
 The earliest ``apb_pclk`` port endpoint is the APB clock gate, whose enable is ``apb_psel``. It sits
 near the root of the tree, ahead of the APB registers. Over all of its registers, ``clk`` spreads by
-0.512 ns at the slow corner.
+0.511 ns at the slow corner.
 
 Balance your tree to the block's clock pins with this insertion delay, so that the port budgets
-below hold at your registers too. ``clk`` enters at the north edge at the die's centre line. Its
-insertion delay is about 0.4 ns shorter than in release 1.0 (2.348 against 2.763 ns at most, slow
-corner), so a chip tree balanced to the release 1.0 model must be balanced again.
+below hold at your registers too. ``clk`` enters at the north edge at the die's centre line. Both
+clocks' insertion delays lie within 3.3 ps of release 1.1's model at every corner (``clk`` 2.351
+against 2.348 ns at most, slow corner), so a chip tree balanced to release 1.1 needs no change. The
+insertion delay of ``clk`` is about 0.4 ns shorter than in release 1.0 (2.763 ns at most, slow corner),
+so a chip tree balanced to the release 1.0 model must be balanced again.
 
-With the ``sg13g2_buf_4`` drive that the constraints assume, each clock pin sees 36.6 ps of
-transition at the slow corner. The worst transition on any clock path inside the block is 157.3 ps,
+With the ``sg13g2_buf_4`` drive that the constraints assume, each clock pin sees up to 36.3 ps of
+transition at the slow corner. The worst transition on any clock path inside the block is 157.4 ps,
 at the input of a buffer of the tree, against the constraints' 0.20 ns limit (107.2 ps at typical
 and 78.9 ps at fast, ``make clock-slew``). Sign-off's own slew check, at the
 typical corner alone, read 97.27 ps against 150 ps.
@@ -266,36 +319,37 @@ arrive after that edge. Clock to output is taken at the 20 fF load.
      - Clock to output, fast
    * - sample stream
      - -0.432
-     - 1.060
+     - 1.059
      - 0.443
-     - 3.293
+     - 3.292
      - 1.293
    * - moment stream
-     - 0.908
-     - 1.069
-     - 0.458
-     - 3.540
-     - 1.392
+     - 0.910
+     - 1.066
+     - 0.457
+     - 3.537
+     - 1.391
    * - APB
      - 0.473
-     - 0.780
-     - 0.343
-     - 2.179
-     - 0.870
+     - 0.778
+     - 0.340
+     - 2.177
+     - 0.868
    * - scan
-     - -0.580
-     - 1.316
+     - -0.577
+     - 1.315
      - 0.587
-     - 3.741
-     - 1.471
+     - 3.748
+     - 1.474
 
 Timed with the SDC, netlist and SPEF views, the block reads a worst setup slack of +0.145 ns and a
-worst hold slack of +0.039 ns over the three corners in the functional mode, the same as sign-off.
-In the shift mode the views read +0.039 ns of hold slack, the same as sign-off, and +3.156 ns of
-setup slack, 5 ps more than sign-off's +3.151 ns. The project's SDC, read with the same three
-corners, gives the same +3.156 ns. The path starts at ``scan_en``, a port, so its budget counts from
+worst hold slack of +0.040 ns over the three corners in the functional mode, the same as sign-off.
+In the shift mode the views read +0.040 ns of hold slack, the same as sign-off, and +3.151 ns of
+setup slack, 3 ps less than sign-off's +3.154 ns. The project's SDC, read with the same three
+corners, gives the same +3.151 ns. The path starts at ``scan_en``, a port, so its budget counts from
 a reference register, which a three-corner session fixes for all corners and sign-off picks at each
-corner (Hand-off views). The 5 ps has not been traced further.
+corner (Hand-off views). The 3 ps has not been traced further. On release 1.1's layout the views
+read 5 ps more than sign-off on the same path.
 
 Resets
 ------
@@ -319,7 +373,7 @@ either.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop on one of eight chains, 4,979 in all. Chain *i* runs from
+Every flip-flop is a scan flip-flop on one of eight chains, 4,971 in all. Chain *i* runs from
 ``scan_in[i]`` to ``scan_out[i]``, each through one buffer, and no chain crosses between the clocks.
 
 .. list-table::
@@ -339,10 +393,10 @@ Every flip-flop is a scan flip-flop on one of eight chains, 4,979 in all. Chain 
      - 669
    * - 3
      - ``clk``
-     - 673
+     - 671
    * - 4
      - ``clk``
-     - 672
+     - 670
    * - 5
      - ``clk``
      - 670
@@ -351,7 +405,7 @@ Every flip-flop is a scan flip-flop on one of eight chains, 4,979 in all. Chain 
      - 670
    * - 7
      - ``apb_pclk``
-     - 286
+     - 282
 
 To shift, hold ``scan_mode`` high for the whole test, raise ``scan_en``, and run both clocks at
 25 MHz. ``scan_en`` selects shift and opens every clock gate, and ``scan_mode`` bypasses the reset
@@ -366,7 +420,8 @@ The macros' BIST ports are tied inactive inside the block: ``A_BIST_EN``, ``B_BI
 clocks, enables, addresses, data and masks are all 0. The bit masks ``A_BM`` and ``B_BM`` are all 1,
 and ``A_DLY`` and ``B_DLY`` are 1, as the macro's datasheet asks. None of these pins reaches a block
 port, so the chip cannot run the macros' BIST, and the SRAM arrays are tested only through the
-functional ports. Sign-off's equivalence check proved all 1,540 macro inputs equal to the RTL.
+functional ports. Sign-off's equivalence check proved all 1,540 macro inputs equal to the release
+1.2 RTL.
 
 Halos and keep-outs
 -------------------
@@ -393,12 +448,15 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views/`` from the database named by ``FINAL_ODB``, the
-``6_final.odb`` of the post-route repair variant (``ECO_VARIANT``, by default ``final``). The views
-are built, never committed, and the figures in these notes are those of the views that ``make
-views`` built from the database of the release 1.1 run. The standard cells are timed with the
-run-time platform's Liberty, which is the one the flow and sign-off use. The kit's ``libs.ref``
-holds a later revision, which timed the first pass's repaired database (``eco2``) 0.13 ns worse on
-its worst path. It has not been compared on the clean runs.
+``6_final.odb`` of the post-route repair variant (``ECO_VARIANT``, by default ``final``), which holds
+release 1.1. ``make window-views`` runs it on the ECO's database (the ``window_eco`` variant) into
+``build/views_window/``, with the parasitics of the ECO's sign-off run, and
+``make window-views-check`` checks those views. The views are built, never committed, and the figures in
+these notes are those of the views that ``make window-views`` built from the ECO layout of the release
+1.2 run. The standard cells are timed with the run-time platform's Liberty, which is the one the flow
+and sign-off use. The kit's ``libs.ref`` holds a later revision, which timed the first pass's repaired
+database (``eco2``) 0.13 ns worse on its worst path. It has not been compared on the clean runs or on
+the release 1.2 views.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +490,7 @@ its worst path. It has not been compared on the clean runs.
 The parasitics are taken from a sign-off run's ``parasitics`` folder (``VIEWS_PARASITICS``) only
 when that run read the same database, which is judged by the database's SHA-256 in the run's
 report. Otherwise the views extract their own in the same way. ``logs/parasitics.log`` says which.
-In the release 1.1 run they are sign-off's own, byte for byte.
+In the release 1.2 run they are the ECO sign-off's own, byte for byte.
 
 Each Liberty model is written by ``write_timing_model`` in an OpenROAD session that holds only its
 own corner, because with several corners loaded the fast model takes the slow clock-to-output
@@ -456,10 +514,10 @@ nearest the mean clock arrival and counts every port budget from that register's
 (``-reference_pin``). The SDC views need no helper, because they are written by ``write_sdc`` from a
 session that read the project's SDC with the tree built and with all three corners loaded. Each
 budget therefore counts from one register for all corners, the one nearest the mean at all three at
-once. For ``clk`` that register lies within 1 ps of the mean at all three corners. For
-``apb_pclk`` it lies 4, 3 and 3 ps before the mean at the slow, typical and fast corners. Sign-off
-picks a register at each corner, so the APB port paths can read a few picoseconds apart from
-sign-off's.
+once. For ``clk`` that register lies within 2 ps of the mean at all three corners. For
+``apb_pclk`` it lies 4 ps after the mean at the slow corner, and 1 and 4 ps before it at the typical
+and fast corners. Sign-off picks a register at each corner, so the APB port paths can read a few
+picoseconds apart from sign-off's.
 The SDC views name the block's own pins, so use them with the netlist and SPEF views, for example to
 time the block flat inside the chip. The reason for each exception is given in the project's SDC
 file that each view names in its header.
@@ -489,7 +547,8 @@ time.
   five digits and the linear interpolation of the output tables part them. 20 ps is well below the
   difference between corners, and it fails a fast model written with the SPEF read before the SDC,
   whose clock-to-output delays count the 20 fF output load twice (up to 41 ps too late when the
-  check was brought up). The largest difference in the release 1.1 run was 2.1 ps.
+  check was brought up). The largest difference in the release 1.2 run was 2.1 ps, at the slow
+  corner (1.9 ps at typical and fast).
 * SDC: each view holds no helper call, names every signal port in a clock, delay, bound or case
   analysis, defines the mode's clocks, and gives the same worst setup and hold slack over the three
   corners as the project's SDC read with the same three corners.
@@ -501,6 +560,6 @@ view) and fails unless the check fails on each, on the item it aims at. The case
 ``tests/cases/views_fault.py``.
 
 The check does not run DRC or LVS on the GDS and does not compare the netlist with it. The GDS view
-of the release 1.1 run is the file that sign-off's DRC and LVS passed, with the same SHA-256.
+of the release 1.2 run is the file that the ECO sign-off's DRC and LVS passed, with the same SHA-256.
 The check does not time the model inside a chip netlist. The models of the shift mode and a power
 model are not written.

@@ -133,3 +133,57 @@ On the same layout: ``make window-xcheck`` (555 samples, none unknown), ``make s
 ECO's chains (eight chains, 128 bits each, no mismatch, lengths as in the ECO's chain report) and
 ``make window-clock-lead`` (branch means 0.031 and 0.014 ns apart at slow and fast, least SRAM lead
 0.668 and 0.273 ns) passed.
+``make window-own-checks`` then passed on the same layout: idle standard-cell power 8.056 of 69.326 mW
+(11.6%), clock-path transition 157.4 ps at worst (slow corner), no TopMetal2, grid current density 25.5%
+of the Metal1 limit. ``make window-views`` wrote the views of the ECO layout and ``make
+window-views-check`` passed 50 of 50 checks. ``make window-unit`` passed all twelve patched unit
+runners. ``make window-faults`` caught every fault case on the ECO layout and its views: scan shift,
+idle power, clock slew (on release 1.1's tree database, as for release 1.1), TopMetal2, current
+density, the clock branch balance, and the eight damaged views.
+
+The release run
+---------------
+
+A fresh clone of 00cd8a8 (``build/`` a link to an empty cache folder) ran plain ``make signoff`` with
+the Makefile's defaults, seven flow threads and seven sign-off jobs, in 2 h 21 min. The flow databases
+are byte for byte those of the release 1.1 run (``3_place.odb``, ``4_1_cts.odb``, ``base/6_final.odb``
+and ``final/6_final.odb``, md5 ``9799896d2b3d9b8a48637253520e66bc``), and the ECO's layout is byte for
+byte the working build's (``window_eco/6_final.odb``, md5 ``7550a314855c85bb72888ee88979e3b1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Took
+   * - release 1.1 flow to GDS
+     - 20:17
+     - 63 min
+   * - post-route stage (``final``)
+     - 21:20
+     - 22 min
+   * - patched copy and its synthesis
+     - 21:42
+     - 1 min 37 s
+   * - ECO stage (``window_eco``), beside release 1.1's sign-off
+     - 21:44
+     - 13 min 23 s (script 8 min 41 s)
+   * - two lines of checks, side by side
+     - 21:44
+     - 60 min
+
+.. code-block:: text
+
+   1.1: SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   1.1: CHECK wire_cap: PASS -0.11% (limit 5%)
+   1.1: CHECK setup_slack: PASS -87 ps (limit 150 ps)
+   1.1: CHECK margin_synth: PASS -151 ps from sign-off (window -300 to 0 ps)
+   1.1: CHECK margin_grt: PASS -157 ps from sign-off (window -300 to 0 ps)
+   1.1: views-check: 50 passed, 0 failed
+   1.2: SIGNOFF PASS recife_sme_eco: 31 passed; not applicable: rebuilt, levels, faults
+   1.2: clock_report: CHECK branch_balance: PASS 0.031 (limit 0.08 ns)
+   1.2: idle_power: PASS
+   1.2: views-check: 50 passed, 0 failed
+   signoff: every step passed
+
+Every figure of the ECO's sign-off report equals the working build's but the bench's run time.

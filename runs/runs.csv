@@ -34,3 +34,5 @@ tree_stage_release_placement,frozen RTL,clock tree,0.020,0.000,0.047,n/a,n/a,n/a
 full_674a023,frozen RTL,sign-off,0.194,0.000,0.051,0,0,817391,58165,working build: tree of 674a023 (steered round the SRAMs; no trim) then the later routing settings; 50.19 mW (clock 10.69); goals met; record failed (release 1.0 figures); branch spread 0.131 ns at slow (fail); stage margin at placement 311 ps under sign-off (fail); layer RC correlation -93 ps and -0.31% (pass); every other own check passed
 record_746ed1f,frozen RTL,sign-off,0.142,0.000,0.040,0,0,813076,58179,second fresh clone (6de7563) with the post-route stage at 746ed1f: SIGNOFF PASS with --record (figures in runs/signoff.csv); ct_bank0 clock lead 0.599 ns at slow (make clock-lead failed by 1 ps); stage margins derived from it
 release_1_1,frozen RTL,sign-off,0.145,0.000,0.039,0,0,813107,58179,fresh clone of f9aa3ef brought to 12d10cc for the post-route stage and sign-off: SIGNOFF PASS 30 passed with record 21/21 and both goals (50.05 mW); every own check passed; --release passed on the same build
+window_eco_record,release 1.2 patch,sign-off,0.145,0.000,0.040,0,0,812545,58164,release 1.2 ECO on the working build (release 1.1 final database byte for byte): 18 cells removed; 3 added; none moved; 37 nets cleared (110 rerouted by sign-off); SIGNOFF PASS recife_sme_eco 30 passed with --record; 50.01 mW; own checks; clock lead; views 50/50; unit runners passed
+release_1_2,release 1.2 patch,sign-off,0.145,0.000,0.040,0,0,812545,58164,fresh clone of 00cd8a8: make signoff built release 1.1 (SIGNOFF PASS 30 passed) and the ECO (SIGNOFF PASS recife_sme_eco 31 passed with record 21/21 and goals 8/8); every own check passed on both layouts; ECO stage 13.4 min against 85 min for flow and post-route; --release of the ECO passed on the same build

@@ -5,19 +5,19 @@ recife_sme,bench_idle_start_ns,44913
 recife_sme,bench_latency_cycles,488
 recife_sme,bench_load_end_ns,39816
 recife_sme,bench_load_start_ns,7403
-recife_sme,cell_area_um2,813076
+recife_sme,cell_area_um2,813107
 recife_sme,core_area_um2,2.14003e+06
 recife_sme,die_area_um2,2.20471e+06
 recife_sme,excepted_endpoints,12744
 recife_sme,exceptions,17
-recife_sme,hold_slack_ns,0.039507
+recife_sme,hold_slack_ns,0.039429
 recife_sme,max_delays_ns,49.707
 recife_sme,period_ns,7.407
-recife_sme,power_mw,50.0437
-recife_sme,setup_slack_ns,0.142045
+recife_sme,power_mw,50.0529
+recife_sme,setup_slack_ns,0.145288
 recife_sme,synth_cells,102243
 recife_sme,timed_endpoints,27619
-recife_sme,wire_length_um,2.17996e+06
+recife_sme,wire_length_um,2.17992e+06
 recife_sme_eco,bench_gate_cycles,256
 recife_sme_eco,bench_idle_end_ns,67134
 recife_sme_eco,bench_idle_start_ns,44913

@@ -7,57 +7,72 @@ the periodograms, notches the clutter, and returns signal power, removed clutter
 and spectrum width for every gate. It runs at 135 MHz with one sample a cycle, is configured over
 APB3, and is built on IHP SG13G2 as one flat block with six SRAM macros.
 
-![Routed layout of release 1.1: cell density with Metal5 and TopMetal1 (release 1.1 run: fresh clone of f9aa3ef, post-route stage and sign-off at 12d10cc)](runs/layout_routed.png)
+![Routed layout of release 1.2: cell density with Metal5 and TopMetal1 (release 1.2 run)](runs/layout_routed.png)
 
-**Status: release 1.1 signed off.** `make signoff` rebuilt the block from the committed files in a
-fresh clone and ended `signoff: every step passed`: sign-off's verdict `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` in both modes at the slow,
-typical and fast corners, with its figures within 2% of the recorded ones and both goals met, and
-every one of the project's own checks, the clock-tree budgets and stage margins included (run
-record "Release 1.1"). The list of open items, `tb/pending`, is empty. Release 1.0 stays buildable
-from its commit (Releases).
+**Status: release 1.2 signed off.** Release 1.2 is release 1.1's signed-off layout with one
+functional ECO: window code 3, which release 1.1 reserved, selects a rectangular window at half gain,
+and `STATUS` bit 2 (`RESERVED_WINDOW`) is retired. The frozen RTL and flow build release 1.1's layout,
+`eco/rtl.patch` and `eco/bench.patch` change a copy of the RTL, testbench and model, and
+`eco/window_eco.tcl` applies the change to the routed database (Recife-SME late changes). One
+`make signoff` in a fresh clone built both layouts and ended `signoff: every step passed`, with
+`SIGNOFF PASS` for release 1.1 (`signoff/recife_sme.toml`) and for the ECO
+(`signoff/recife_sme_eco.toml`) and every one of the project's own checks passing on both (run record
+"Release 1.2"). The list of open items, `tb/pending`, is empty. Releases 1.0 and 1.1 stay buildable
+from their commits (Releases).
 
 **RTL freeze.** The RTL is frozen at commit 8a0874f. The outline is fixed from then on: die
 1,756.80 × 1,254.96 µm (1.40:1), core 1,736.64 × 1,232.28 µm, sized for 53% starting utilization
 of the frozen netlist (655,301 µm² of standard cells plus 484,043 µm² of SRAM). Every later RTL change
-needs a reason from a report, a review or a failing test. Release 1.1 changes no RTL.
+needs a reason from a report, a review or a failing test, and is made as a patch in `eco/` on the
+frozen RTL. Release 1.1 changes no RTL; release 1.2 changes it by `eco/rtl.patch`.
+
+The requirements name three window tables. Release 1.2 adds the fourth, rectangular one at the
+system's request for elevations without ground clutter, as a change to those requirements (design
+review, E5).
 
 ## Targets and results
 
-Figures are of the release 1.1 run (release 1.1 run: fresh clone of f9aa3ef, post-route stage and sign-off at 12d10cc) unless the row says otherwise.
+Figures are of the release 1.2 ECO layout in the release 1.2 run, unless the row says otherwise. The
+correlation and stage-margin rows judge the flow stages, which build release 1.1's layout, and come
+from the same run.
 
 | Target | Specification | Result | Run, check |
 |---|---|---|---|
-| throughput | one gate every 256 cycles | 256 cycles (`bench_gate_cycles`) | `make signoff` |
+| throughput | one gate every 256 cycles | 256 cycles (`bench_gate_cycles`) | `make signoff`, ECO sign-off |
 | latency | 640 cycles at most | 488 cycles, worst gate of every run | same |
-| testbench, gate-level simulation | every run passes | every run, on RTL and both netlists | same |
+| testbench, gate-level simulation | every run passes | every run, on the patched RTL and both netlists of the ECO layout | same |
 | coverage | 90% of lines and branches | 100% and 100% | same |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same |
-| setup, slow corner, 135 MHz | no negative slack | +0.145 ns (func), +3.151 ns (shift) | same |
-| hold, all corners | no negative slack | +0.039 ns | same |
+| equivalence | every register of the layout against the RTL | 5,011 registers' next states proved against the patched RTL's synthesis (`equiv`) and RTL (`rtl`) | same |
+| frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.1 kept | kept, less the 18 removed cells and 8 removed clock sinks listed | same, `frozen` |
+| ECO size (release 1.2 goals) | no cell moved, at most 100 added (`cells_moved`, `cells_added`) | 0 moved, 3 added, 18 removed, 0 resized, 110 nets rerouted | same, sign-off goals |
+| setup, slow corner, 135 MHz | no negative slack | +0.145 ns (func), +3.154 ns (shift) | same |
+| hold, all corners | no negative slack | +0.040 ns | same |
 | DRC, LVS | no marker | clean; density rules not checked by sign-off, no metal fill drawn, SRAMs checked as black boxes | same |
 | static IR drop | 3% per rail, shared with the chip | 0.037% (0.44 mV), *estimate*: typical-corner workload power, ideal feed points | same |
 | die | 1.40:1, at most 2,216,200 µm² | 1,756.80 × 1,254.96 µm, 2,204,714 µm² | same |
-| power (release 1.1 goal) | at most 59.0 mW (`power_mw`) | 50.05 mW | same, sign-off goal |
-| standard-cell area (release 1.1 goal) | at most 855,000 µm² (`cell_area_um2`) | 813,107 µm² | same, sign-off goal |
-| idle standard-cell power | 15% of full load at most | 11.7% (8.09 of 69.37 mW), *estimate*: typical corner | same, `make idle-power` |
-| scan chains | eight, shifting | eight chains shift 128 bits each, no mismatch | same, `make scan-shift` |
-| four-state reset | no unknown control output after reset | 555 samples, none unknown | same, `make xcheck` |
-| clock-path transition | 0.20 ns at every tree pin (SDC) | 157.3 ps at worst, slow corner | same, `make clock-slew` |
-| clock branch balance (plan) | branch means of `clk` within 0.08 ns | 0.032 ns at slow, 0.014 ns at fast | same, `make clock-lead` |
-| SRAM clock lead (plan) | 0.6 ns at slow, 0.2 ns at every corner | 0.667 ns at slow, 0.272 ns at fast, at least | same, `make clock-lead` |
-| TopMetal2 | none drawn | none | same, `make tm2-spacing` |
-| grid current density | kit's DC limits | 25.5% of the Metal1 limit at worst, *estimate*: typical-corner currents | same, `make current-density` |
-| layer RC correlation | capacitance within 5%, slack within 150 ps | -0.11% and -87 ps on this layout; -0.31% and -93 ps on the other full layout of release 1.1 | same, `make rc-correlation` |
+| power (release 1.1 goal) | at most 59.0 mW (`power_mw`) | 50.01 mW | same, sign-off goal |
+| standard-cell area (release 1.1 goal) | at most 855,000 µm² (`cell_area_um2`) | 812,545 µm² | same, sign-off goal |
+| idle standard-cell power | 15% of full load at most | 11.6% (8.06 of 69.33 mW), *estimate*: typical corner | same, `make window-own-checks` |
+| scan chains | eight, shifting | eight chains shift 128 bits each, no mismatch, at 669, 670, 669, 671, 670, 670, 670 and 282 flops | same |
+| four-state reset | no unknown control output after reset | 555 samples, none unknown | same, `make window-xcheck` |
+| clock-path transition | 0.20 ns at every tree pin (SDC) | 157.4 ps at worst, slow corner | same, `make window-own-checks` |
+| clock branch balance (plan) | branch means of `clk` within 0.08 ns | 0.031 ns at slow, 0.014 ns at fast | same, `make window-clock-lead` |
+| SRAM clock lead (plan) | 0.6 ns at slow, 0.2 ns at every corner | 0.668 ns at slow, 0.273 ns at fast, at least | same |
+| TopMetal2 | none drawn | none | same, `make window-own-checks` |
+| grid current density | kit's DC limits | 25.5% of the Metal1 limit at worst, *estimate*: typical-corner currents | same |
+| layer RC correlation | capacitance within 5%, slack within 150 ps | -0.11% and -87 ps on release 1.1's layout | same, `make rc-correlation` |
 | stage margins | each stage at or below sign-off, within 300 ps | -151, -150, -155 and -157 ps (synthesis, placement, tree, global route) | same, `make stage-margins` |
-| hand-off views | each checked against the database | 50 of 50 checks pass | same, `make views-check` |
-| placed cells | about 32,000 (estimate) | 59,143 placed with `WHITEN_MULTIPLIERS` = 5 at freeze, the planned size (`runs/cell_breakdown.rst`, fb2b77c); 58,179 routed | `make cell-breakdown` |
+| hand-off views | each checked against the database | 50 of 50 checks pass on the ECO layout's views | same, `make window-views-check` |
+| placed cells | about 32,000 (estimate) | 59,143 placed with `WHITEN_MULTIPLIERS` = 5 at freeze, the planned size (`runs/cell_breakdown.rst`, fb2b77c); 58,164 routed | `make cell-breakdown` |
 
 The timing figures of sign-off rest on the kit's SRAM Liberty views at each corner.
 
 The placed size is planned at the measured 59,143 cells rather than the estimate, because the kit has
 no full-adder cell and every flip-flop without a reset needs a tie, and the plan breaks it down by
 unit and class. Release 1.1 shares each tie cell among up to eight pins and recovers power after each
-repair, so the routed block holds 58,179 cells against 63,581 in release 1.0.
+repair, so the routed block holds 58,179 cells against 63,581 in release 1.0, and release 1.2 holds
+58,164.
 
 ## Releases
 
@@ -65,12 +80,54 @@ repair, so the routed block holds 58,179 cells against 63,581 in release 1.0.
 |---|---|---|---|---|---|
 | 1.0 | b6ff26b | `git checkout b6ff26b`, then `make signoff FLOW_CPUS=0-6 NUM_CORES=7 SIGNOFF_CORES=7 CORRELATION_CPUS=0-6` | `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` | "Sign-off from a clean checkout", sections Third clean checkout and Release checks | first release |
 | 1.1 | 12d10cc (flow and scripts); documents and run records follow it | `make signoff` | `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults`; `--release`: `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` | "Release 1.1" | clock tree rooted at the registers' centre with 4x leaves and 8x levels, branches and SRAM leads trimmed after routing; shared tie cells; power recovery after each repair; layer capacitance fitted on long nets; goals of 59.0 mW and 855,000 µm²; the plan's clock budgets judged by `make clock-lead`; open items in `tb/pending` |
+| 1.2 | 00cd8a8 | `make signoff` | `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` (release 1.1's layout) and `SIGNOFF PASS recife_sme_eco: 31 passed; not applicable: rebuilt, levels, faults` (the ECO); `--release` of the ECO: `SIGNOFF PASS recife_sme_eco: 31 passed; not applicable: rebuilt, levels, faults` | "Release 1.2" | window code 3 selects a rectangular window at half gain and `STATUS` bit 2 reads 0, by a functional ECO on release 1.1's layout (`eco/`); ECO sign-off configuration with a `[frozen]` table; release 1.1's checks and the ECO's run side by side in `make signoff` |
 
 Release 1.0 stays buildable from its commit with the command in its row. Commit b6ff26b changes no
 RTL, constraint, flow script or flow setting against f97b15a, whose clean run built the release, but
 `make signoff` has not been run on b6ff26b itself. The command names the thread counts because the
 Makefile of b6ff26b defaults to eight flow threads, and a layout repeats exactly only at the thread
 count it was built with. From release 1.1 on, the defaults are those seven threads.
+
+### Release 1.2
+
+Release 1.2 is the block as the chip receives it: `rtl/` with the `eco/` patches, built by the ECO
+script on release 1.1's layout. A fresh clone of 00cd8a8 ran plain `make signoff` with the
+Makefile's defaults. It built release 1.1's layout and signed it off as before, then applied the
+patches to a copy, synthesized the patched RTL, ran the ECO on release 1.1's final database and
+signed off the result with the same limits. The two lines of checks ran side by side, and the
+command took 2 h 21 min. The ECO started from release 1.1's final database byte for byte (md5
+9799896d…, as in the release 1.1 run), and its layout is byte for byte the one that the ECO gave on
+the working build. The verdicts:
+
+```
+1.1: SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+1.2: SIGNOFF PASS recife_sme_eco: 31 passed; not applicable: rebuilt, levels, faults
+1.1: signoff: every step passed
+1.2: signoff: every step passed
+signoff: every step passed
+```
+
+`signoff run signoff/recife_sme_eco.toml --release` then passed on the same build (`"release": true`,
+nothing left unrun, 10 min 25 s), with the notes that earlier releases had: density not checked, the
+kit's extra DRC rules not run for a release of over 10,000 cells, SRAMs as black boxes. `signoff run --record`
+renewed each configuration's record on the working build, whose two layouts are byte for byte the
+release run's: the ECO's before the release commit, so the release run compared it (21 of 21), and
+release 1.1's during the release run, whose sign-off still compared release 1.1's earlier record. The run record "Release 1.2" gives the ECO runs, the fault cases and what went
+unchecked.
+
+| ECO figure | Plan | Release 1.2 |
+|---|---|---|
+| cells added | 3 | 3 (`sg13g2_tielo`, `sg13g2_tiehi`, `sg13g2_a21o_1`) |
+| cells removed | 8 registers and about 10 cells | 18 (8 registers, 8 gates, 2 repair buffers) |
+| cells resized, moved | 0, 0 | 0, 0 |
+| nets rerouted | about 40 cleared | 37 cleared by the ECO, 110 with changed wiring counted by sign-off |
+| scan chains 3, 4 and 7 | 671, 670, 282 flops | 671, 670, 282 flops (from 673, 672, 286) |
+| setup slack, func at slow (ns) | | +0.1453 before, +0.1454 after |
+| setup slack, shift at slow (ns) | | +3.151 before, +3.154 after |
+| hold slack, shift at fast (ns) | | +0.0394 before, +0.0400 after |
+| `power_mw` | at most 59.0 | 50.05 before, 50.01 after |
+| `cell_area_um2` | at most 855,000 | 813,107 before, 812,545 after |
+| time (release 1.2 run, seven threads) | | 15 min for the patched copy, its synthesis (1 min 37 s) and the ECO stage (13 min 23 s, of which 8 min 41 s the script, beside release 1.1's sign-off), against 85 min for release 1.1's flow and post-route stage |
 
 ### Release 1.1
 
@@ -169,8 +226,9 @@ the passing run it starts from. Both were repaired (d9f706b, 247bb59) and then c
 | `model/` | the bit-exact reference model, its self-check, and the generators of the test cases and ROM tables |
 | `tests/` | test cases (`tests/cases/`) and unit bench runners (`tests/unit/`) |
 | `flow/` | constraints by mode (`flow/sdc/`), the ORFS settings and their hook scripts |
+| `eco/` | the release 1.2 change: RTL and testbench patches on the frozen files, their order, and the ECO script on the routed database |
 | `scripts/` | the run-time platform generator and the project's own checks |
-| `signoff/` | the sign-off configuration with its goals, and the locked limits |
+| `signoff/` | the sign-off configurations of release 1.1 and of the release 1.2 ECO, their shared settings, and the locked limits |
 | `doc/` | specification, interface, design review, floorplan, integration notes, test plan |
 | `runs/` | run records and the run table |
 
@@ -194,7 +252,7 @@ which moves them between CPUs but leaves the thread count as it was.
 
 | Target | What it does |
 |---|---|
-| `make ci` | case and model checks, four-state reset check, the unit benches and their faults, `signoff --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks and their fault cases, on to detailed placement, `signoff --early`, and the floorplan check on the placed database with its fault cases |
+| `make ci` | case and model checks, four-state reset check, the unit benches and their faults, `signoff --only lock,design,bench,mutants,coverage`, the ECO configuration's `lock,design,bench` and the patched unit benches, the flow through global placement with its checks and their fault cases, on to detailed placement, `signoff --early`, and the floorplan check on the placed database with its fault cases |
 | `make bench` | the top-level testbench as sign-off runs it |
 | `make unit` | every unit bench (also in `make ci`) |
 | `make whitener-regression` | the short regression at each legal `WHITEN_MULTIPLIERS` |
@@ -202,7 +260,12 @@ which moves them between CPUs but leaves the thread count as it was.
 | `make views` | the hand-off views from the routed database (`FINAL_ODB`), into `build/views/` |
 | `make views-check` | each view against that database; `make views-check-faults` shows it failing on damaged copies |
 | `make eco` | the post-route repair stage on sign-off's extraction, into the `final` variant that sign-off reads |
-| `make signoff` | every stage from a clean checkout to GDS, the post-route repair, `signoff run`, and the project's own checks, with seven flow threads on CPUs 0-6 and seven sign-off jobs |
+| `make signoff` | every stage from a clean checkout to GDS, the post-route repair, `signoff run` and the project's own checks on release 1.1's layout, and beside them the release 1.2 ECO with its sign-off and the same checks, with seven flow threads on CPUs 0-6 and seven sign-off jobs |
+| `make window-tree` | the patched copy of `rtl/`, `tb/`, `tests/`, `model/` and `design.json` in `build/window_eco/tree` |
+| `make window-build` | the patched copy, its synthesis (`window-synth`) and the ECO on release 1.1's final database (`window-eco`) |
+| `make window-signoff` | `signoff run signoff/recife_sme_eco.toml` and the project's own checks, clock lead, four-state check and views on the ECO layout |
+| `make window-unit`, `make window-ci` | the patched unit benches, and the ECO configuration's `lock,design,bench` (both in `make ci`) |
+| `make window-faults` | the own checks', clock balance and views checks' fault cases on the ECO layout |
 | `make own-checks` | scan shift, idle power, clock-tree slew, TopMetal2 spacing and grid current density on the signed-off layout |
 | `make clock-report` | skew, insertion delay, the branch balance of `clk` (0.08 ns) and SRAM clock lead at the slow and fast corners on the clock-tree database; `make clock-lead` gives the same on the signed-off layout with sign-off's parasitics |
 | `make rc-correlation` | total wire capacitance and worst setup slack, global route against sign-off's extraction at the slow corner |
