@@ -19,7 +19,9 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_5_place_dp.odb
 GLOBAL_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 POWER_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
-# the signed-off database: the post-route repair variant
+# The signed-off database: the post-route repair variant. The variant is set here, since rules
+# below expand FINAL_ODB in their prerequisites as make reads them.
+ECO_VARIANT ?= final
 FINAL_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/recife_sme/$(ECO_VARIANT)/6_final.odb
 
 .PHONY: platform synth floorplan place cts route gds eco clock-report clock-lead clock-balance-fault buffer-need power-sources flow-ci flow-ci-faults check-floorplan check-floorplan-faults timing-place layout-image layout-image-routed clean-flow
@@ -138,7 +140,6 @@ power-sources:
 	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
 # Post-route repair on extracted parasitics, into a variant of its own that sign-off reads
-ECO_VARIANT ?= final
 ECO_FROM ?= $(FLOW_RESULTS)/6_final.odb
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/recife_sme/$(ECO_VARIANT)
 RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
