@@ -187,3 +187,41 @@ byte the working build's (``window_eco/6_final.odb``, md5 ``7550a314855c85bb7288
    signoff: every step passed
 
 Every figure of the ECO's sign-off report equals the working build's but the bench's run time.
+
+Release checks
+--------------
+
+On the same build, ``make faults`` ran every fault target of release 1.1's checks and ``make
+window-faults`` the ECO's (39 min together). Every check failed on its fault cases as it must: the CI
+flow checks (six cases), the floorplan check (five), scan shift, idle power, clock slew, TopMetal2,
+current density, the correlation and stage-margin checks, the net correlation, the cell breakdown,
+the views check (eight damaged views) and the eight unit runners; and on the ECO layout scan shift,
+idle power, clock slew, TopMetal2, current density, the clock branch balance and the views check
+(eight). One target did not reach its check:
+
+.. code-block:: text
+
+   faults: clock-balance-fault
+   make[1]: *** No rule to make target '/work/rel12/build/flow/results/ihp-sg13g2/recife_sme//6_final.odb',
+   needed by '/work/rel12/build/clock_balance_fault/weak_tree.odb'.  Stop.
+
+The rule's prerequisite expands ``FINAL_ODB`` as make reads the Makefile, before ``ECO_VARIANT`` was
+set further down, so the path lacked the variant. The variable is now set first (791f6cc, no flow
+result changes), and on the same build ``make clock-balance-fault`` then caught the fault on release
+1.1's layout:
+
+.. code-block:: text
+
+   clock_report: CHECK branch_balance: FAIL 0.663 (limit 0.08 ns)
+   clock_balance: fault caught
+
+``make window-faults`` passes ``FINAL_ODB`` itself, so its branch-balance case ran on the ECO layout
+in the same pass.
+
+Not checked
+-----------
+
+Density rules and metal fill, the SRAMs' insides (black boxes) and the kit's extra DRC rules, as in
+earlier releases. Idle power, IR drop and current density are typical-corner estimates. The patched
+bench runs code 3 only with ``m_ready`` high. The ECO script runs a full global route to get guides
+before its incremental route; only the detailed route is incremental.

@@ -112,7 +112,10 @@ nothing left unrun, 10 min 25 s), with the notes that earlier releases had: dens
 kit's extra DRC rules not run for a release of over 10,000 cells, SRAMs as black boxes. `signoff run --record`
 renewed each configuration's record on the working build, whose two layouts are byte for byte the
 release run's: the ECO's before the release commit, so the release run compared it (21 of 21), and
-release 1.1's during the release run, whose sign-off still compared release 1.1's earlier record. The run record "Release 1.2" gives the ECO runs, the fault cases and what went
+release 1.1's during the release run, whose sign-off still compared release 1.1's earlier record. On the same build `make faults` and `make window-faults` showed every
+project check failing on its fault cases, on release 1.1's layout and views and on the ECO's, once a
+Makefile ordering fault that kept `make clock-balance-fault` from reaching its check was mended
+(791f6cc). The run record "Release 1.2" gives the ECO runs, the fault cases and what went
 unchecked.
 
 | ECO figure | Plan | Release 1.2 |
@@ -242,7 +245,10 @@ The test command is `.ci/run`, which installs what the machine lacks and runs `m
 Makefile's defaults. From a fresh clone of de2d693 with an empty home folder it passed in 19 min 47 s,
 alone on 15 cores, with the eight flow threads and sign-off jobs that were the defaults then. From a
 fresh clone of 908d9a0, with an empty home folder and held to a single CPU beside other runs, it
-passed in about 41 minutes; its time on seven free CPUs has not been measured.
+passed in about 41 minutes; its time on seven free CPUs has not been measured. Release 1.2 adds the
+ECO configuration's `lock,design,bench` and the patched unit benches (4 min 21 s of a fresh clone);
+from a fresh clone of c90a22d with an empty home folder, on CPUs 7-14 beside the release checks, it
+passed in 30 min 6 s.
 
 The flow runs `NUM_CORES` threads on the CPUs `FLOW_CPUS`, 7 on 0-6 by default, and sign-off
 `SIGNOFF_CORES` jobs, 7 by default. Keep these defaults for `make signoff`, since a layout repeats
