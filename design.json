@@ -42,8 +42,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.407,
-      "target_ns": 7.407
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "apb_pclk",
@@ -86,7 +86,7 @@
       "+test=framing",
       "+test=idle",
       "+test=apb_errors",
-      "+test=extremes",
+      "+test=windows",
       "+test=notch"
     ]
   },

@@ -44,7 +44,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # ---------------------------------------------------------
 #  Synthesis
 # ---------------------------------------------------------
-export ABC_CLOCK_PERIOD_IN_PS = 7407
+export ABC_CLOCK_PERIOD_IN_PS = 6667
 export SYNTH_HIERARCHICAL = 0
 
 # The stock speed script gives slow logic on this kit; the area script maps for delay.

@@ -1,25 +1,27 @@
 # Recife-SME full sign-off from a clean checkout
 
+SIGNOFF_CONFIG_135 = signoff/recife_sme.toml
 SIGNOFF_STEPS = signoff-run own-checks clock-lead rc-correlation stage-margins xcheck whitener-regression views views-check
+SIGNOFF_STEPS_135 = signoff-run-135
 
-.PHONY: signoff signoff-steps signoff-run
+.PHONY: signoff signoff-steps signoff-run signoff-run-135
 
-# Every stage to GDS and the post-route stage, then two lines of steps side by side: sign-off and the
-# project's own checks on release 1.1, and the release 1.2 ECO on that layout with the same checks on
-# it. Each line runs on past a failing step and lists it; each prefixes its output with its release.
+# Every stage to GDS and the post-route stage, then two lines of steps side by side on the one
+# layout: the 150 MHz grade's sign-off with the project's own checks, and the 135 MHz grade's
+# sign-off. Each line runs on past a failing step and lists it; each prefixes its output with its grade.
 signoff: $(BUILD)
 	$(MAKE) gds
 	$(MAKE) eco
-	@rm -f $(BUILD)/signoff_1_1.status $(BUILD)/signoff_1_2.status
-	@{ $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_STEPS)"; echo $$? > $(BUILD)/signoff_1_1.status; } 2>&1 \
-	  | sed -u 's/^/1.1: /' & \
-	{ $(MAKE) --no-print-directory signoff-steps STEPS="window-build $(WINDOW_STEPS)"; echo $$? > $(BUILD)/signoff_1_2.status; } 2>&1 \
-	  | sed -u 's/^/1.2: /' & \
+	@rm -f $(BUILD)/signoff_150.status $(BUILD)/signoff_135.status
+	@{ $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_STEPS)"; echo $$? > $(BUILD)/signoff_150.status; } 2>&1 \
+	  | sed -u 's/^/150: /' & \
+	{ $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_STEPS_135)"; echo $$? > $(BUILD)/signoff_135.status; } 2>&1 \
+	  | sed -u 's/^/135: /' & \
 	wait; \
-	if [ "$$(cat $(BUILD)/signoff_1_1.status)" = 0 ] && [ "$$(cat $(BUILD)/signoff_1_2.status)" = 0 ]; then \
+	if [ "$$(cat $(BUILD)/signoff_150.status)" = 0 ] && [ "$$(cat $(BUILD)/signoff_135.status)" = 0 ]; then \
 	  echo "signoff: every step passed"; \
 	else \
-	  echo "signoff: failed, see the lines above that start 1.1: signoff: failed or 1.2: signoff: failed"; exit 1; \
+	  echo "signoff: failed, see the lines above that start 150: signoff: failed or 135: signoff: failed"; exit 1; \
 	fi
 
 # one line of steps, in order
@@ -32,6 +34,10 @@ signoff-steps:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# the sign-off command on the final layout, every check, both modes
+# the sign-off command on the final layout, every check, both modes: 150 MHz grade
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_full
+
+# the same layout against the 135 MHz grade's limits and constraints
+signoff-run-135:
+	signoff run $(SIGNOFF_CONFIG_135) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_135

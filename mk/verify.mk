@@ -1,6 +1,6 @@
 # Recife-SME verification targets
 
-SIGNOFF_CONFIG = signoff/recife_sme.toml
+SIGNOFF_CONFIG = signoff/recife_sme_150.toml
 SIGNOFF_CORES ?= 7
 UNIT_RUNNERS = $(filter-out tests/unit/common.sh,$(sort $(wildcard tests/unit/*.sh)))
 
@@ -71,6 +71,7 @@ bench:
 # what CI asks of sign-off on every landing
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG_135) --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci_135
 
 # constraints and taps on the placed database
 early:
@@ -83,8 +84,6 @@ ci: $(BUILD)
 	$(MAKE) unit
 	$(MAKE) unit-faults
 	$(MAKE) signoff-ci
-	$(MAKE) window-ci
-	$(MAKE) window-unit
 	$(MAKE) flow-ci
 	$(MAKE) flow-ci-faults
 	$(MAKE) place

@@ -2,6 +2,7 @@
 """Recife-SME reference model self-check."""
 
 import argparse
+import collections
 import math
 import pathlib
 import random
@@ -12,11 +13,17 @@ import numpy
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import recife_model as model  # noqa: E402
-from tables import window_value  # noqa: E402
+import tables  # noqa: E402
 
 FFT_TOLERANCE = 24
 VELOCITY_TOLERANCE = 51
 WIDTH_LIMIT = 1024
+
+# largest value at each step for window code 3 with any full-scale input: one component after
+# the window, then complex magnitudes through the FFT, then the power of one frame and of a gate
+CODE3_BOUNDS = {"window": 16384, "stage1": 23171, "stage2": 23171, "twiddle1": 23173, "stage3": 46346,
+                "stage4": 92692, "twiddle2": 92694, "stage5": 185388, "stage6": 370776,
+                "frame_power": 537011102, "gate_power": 2148044408}
 
 failures = []
 
@@ -81,6 +88,10 @@ def check_whitener(rng):
            f"{mismatches} mismatches in 50 dwells, {saturated} saturated outputs")
 
 
+def window_scale(code, n):
+    return 0.5 if code == 3 else tables.window_value(code, n)
+
+
 def check_window(rng):
     print("window")
     worst = 0.0
@@ -88,9 +99,27 @@ def check_window(rng):
         frame = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(64)]
         got = model.window_frame(frame, code)
         for n, ((i, q), (wi, wq)) in enumerate(zip(frame, got)):
-            scale = window_value(0 if code == 3 else code, n)
+            scale = window_scale(code, n)
             worst = max(worst, abs(wi - i * scale), abs(wq - q * scale))
     report("tables against the window formulas", worst < 1.0, f"worst error {worst:.3f} LSB")
+
+    # table 3 by the storage rule, in the model and in the ROM generator
+    rule = min(65535, max(0, math.floor(0.5 * 65536 + 0.5)))
+    table = model.WINDOW_TABLES[3]
+    report("model table 3 is rectangular", rule == 32768 and table == [32768] * 64,
+           f"{len(table)} entries, {len(set(table))} distinct, first {table[0]} (rule {rule})")
+    generated = tables.window_table(3)
+    report("ROM generator table 3 equals the model's", generated == table,
+           f"{sum(a != b for a, b in zip(generated, table))} of 64 entries differ, first {generated[0]}")
+    generated = [tables.window_table(code) for code in range(3)]
+    report("tables 0 to 2 unchanged in the model", model.WINDOW_TABLES[:3] == generated,
+           "Hann, Hamming and Blackman from the generator")
+
+    # rounding of the rectangular table: v = (x * 32768 + 32768) >>> 16 = floor(x / 2 + 1 / 2)
+    extremes = [(-32768, 32767), (32767, -32768), (-1, 1), (-2, 2), (-3, 3), (0, 0)]
+    got = model.window_frame((extremes * 11)[:64], 3)[:len(extremes)]
+    expected = [(-16384, 16384), (16384, -16384), (0, 1), (-1, 1), (-1, 2), (0, 0)]
+    report("table 3 rounding", got == expected, f"{got}")
 
 
 def check_fft(rng):
@@ -123,9 +152,43 @@ def check_fft(rng):
         report("full-scale frames keep the stage widths", False, str(error))
 
 
+def largest_magnitude(values):
+    return max(math.hypot(real, imag) for real, imag in values)
+
+
+def check_rectangular_bounds(rng):
+    print("window 3 at full scale against its bounds")
+    frames = [[(-32768, -32768)] * 64,
+              [(32767, 32767) if n % 2 else (-32768, -32768) for n in range(64)]]
+    frames += [[(rng.choice([32767, -32768]), rng.choice([32767, -32768])) for _ in range(64)] for _ in range(300)]
+    largest = collections.defaultdict(float)
+    events = model.new_events()
+    try:
+        for frame in frames:
+            windowed = model.window_frame(frame, 3)
+            largest["window"] = max(largest["window"], max(max(abs(i), abs(q)) for i, q in windowed))
+            stages = model.fft64_stages(windowed, events)
+            for name in CODE3_BOUNDS:
+                if name in stages:
+                    largest[name] = max(largest[name], largest_magnitude(stages[name]))
+            power = [(real * real + imag * imag) >> 8 for real, imag in stages["stage6"]]
+            largest["frame_power"] = max(largest["frame_power"], max(power))
+            largest["gate_power"] = max(largest["gate_power"], 4 * max(power))
+    except model.WidthError as error:
+        report("full-scale frames on table 3 keep the stage widths", False, str(error))
+        return
+    over = [name for name, bound in CODE3_BOUNDS.items() if largest[name] > bound]
+    report("every step within its bound", not over,
+           ", ".join(f"{name} {largest[name]:.0f}" for name in CODE3_BOUNDS) + (f"; over: {over}" if over else ""))
+    report("no saturation acts", not events, f"events {dict(events)}")
+    tone = 64 * 16384 * math.sqrt(2.0) / 4.0
+    report("the constant frame reaches the tone bound", abs(largest["stage6"] - tone) < 1.0,
+           f"{largest['stage6']:.1f} against 64 x 16384 x sqrt(2) / 4 = {tone:.1f}")
+
+
 def check_tones():
     print("moments of pure tones (identity, notch off, no noise)")
-    for code in range(3):
+    for code in range(4):
         velocity_worst = 0
         width_worst = 0
         for d in (-32, -31, -20, -5, -1, 0, 1, 7, 19, 31):
@@ -135,15 +198,42 @@ def check_tones():
         report(f"window {code}, bins -32 to 31", velocity_worst <= VELOCITY_TOLERANCE and width_worst < WIDTH_LIMIT,
                f"velocity error {velocity_worst}, width {width_worst} (Q10 bins)")
 
+        # A tone between bins leaks far through the rectangular table, so code 3 is held to the
+        # moments of a floating-point periodogram instead of the tone's own frequency.
         velocity_worst = 0
         width_worst = 0
         for frequency in (-12.5, -3.25, 4.75, 20.5):
-            result = model.dwell_moments(tone_dwell(frequency, 8000.0), code, model.DEFAULT_CONFIG)
-            expected = round(frequency * 1024)
+            samples = tone_dwell(frequency, 8000.0)
+            result = model.dwell_moments(samples, code, model.DEFAULT_CONFIG)
+            if code == 3:
+                expected, width_expected = float_moments(samples, code)
+                width_worst = max(width_worst, abs(result["width"] - width_expected))
+            else:
+                expected = round(frequency * 1024)
+                width_worst = max(width_worst, result["width"])
             velocity_worst = max(velocity_worst, abs(signed_velocity_error(result["velocity"], expected)))
-            width_worst = max(width_worst, result["width"])
-        report(f"window {code}, between bins", velocity_worst <= 2 * VELOCITY_TOLERANCE and width_worst < WIDTH_LIMIT,
-               f"velocity error {velocity_worst}, width {width_worst}")
+        if code == 3:
+            report(f"window {code}, between bins, against a float periodogram",
+                   velocity_worst <= VELOCITY_TOLERANCE and width_worst <= VELOCITY_TOLERANCE,
+                   f"velocity error {velocity_worst}, width error {width_worst}")
+        else:
+            report(f"window {code}, between bins",
+                   velocity_worst <= 2 * VELOCITY_TOLERANCE and width_worst < WIDTH_LIMIT,
+                   f"velocity error {velocity_worst}, width {width_worst}")
+
+
+def float_moments(samples, code):
+    scale = numpy.array([window_scale(code, n) for n in range(64)])
+    power = numpy.zeros(64)
+    for sub in range(4):
+        series = numpy.array([complex(*samples[4 * pulse + sub]) for pulse in range(64)])
+        power += numpy.abs(numpy.fft.fft(series * scale) / 4.0) ** 2
+    peak = int(numpy.argmax(power))
+    distance = numpy.array([((k - peak + 32) % 64) - 32 for k in range(64)])
+    total = power.sum()
+    mean = (power * distance).sum() / total
+    spread = (power * distance * distance).sum() / total - mean * mean
+    return round((model.doppler_bin(peak) + mean) * 1024), round(math.sqrt(max(0.0, spread)) * 1024)
 
 
 def check_notch():
@@ -223,6 +313,7 @@ def main():
     check_whitener(rng)
     check_window(rng)
     check_fft(rng)
+    check_rectangular_bounds(rng)
     check_tones()
     check_notch()
     check_framing(rng)

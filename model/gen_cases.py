@@ -166,8 +166,8 @@ def make_reconfig():
 
 
 def make_framing():
-    case = Case("framing", "early s_last at samples 0, 1 and 254, missing s_last with 5, 256 and 600 surplus samples, "
-                "reserved window code, stray s_window values after sample 0")
+    case = Case("framing", "early s_last at samples 0, 1 and 254, missing s_last with 5, 255, 256 and 600 surplus "
+                "samples, window code 3, stray s_window values after sample 0")
     rng = random.Random(1004)
 
     def dwell():
@@ -194,6 +194,10 @@ def make_framing():
 
     case.add_dwell(dwell(), 0, last_at=None, other_window=stray)
     case.add_samples(dwell() + dwell() + dwell()[:88], 3, last_on_final=True)
+
+    # the longest surplus run that queues no marker
+    case.add_dwell(dwell(), 3, last_at=None, other_window=stray)
+    case.add_samples(dwell()[:255], 1, last_on_final=True)
 
     # burst of drops to fill the marker queue
     for code in range(4):
@@ -223,6 +227,23 @@ def make_extremes():
     case.add_dwell(constant_dwell(0, 0), 1)
     case.configs = [IDENTITY, {"coefs": list(SATURATING_WHITENER), "notch_on": True, "half": 7, "noise": 1000}]
     case.schedule = [0, 0, 0, 0, 0, 1, 0, 1]
+    return case
+
+
+# Every I and Q at 32767 or -32768 leaves table 3 as exactly +16384 or -16384, so the constant
+# and the corner tones at bins -32 and 16 are exact tones that reach the bound for code 3 in one bin.
+def make_windows():
+    case = Case("windows", "window code 3 after and before codes 0, 1 and 2 and after itself on back-to-back dwells, "
+                "full-scale tones at bins 0, -32 and 16 on code 3")
+    rng = random.Random(1010)
+    case.add_dwell(weather_dwell(rng), 0)
+    case.add_dwell(weather_dwell(rng), 3)
+    case.add_dwell(uniform_dwell(rng), 1)
+    case.add_dwell(constant_dwell(-32768, -32768), 3)
+    case.add_dwell(uniform_dwell(rng), 2)
+    case.add_dwell(corner_tone(32.0, 0.25 * math.pi), 3)
+    case.add_dwell(corner_tone(16.0, -0.25 * math.pi), 3)
+    case.add_dwell(corner_tone(16.0, -0.25 * math.pi), 0)
     return case
 
 
@@ -268,6 +289,7 @@ CASE_BUILDERS = [make_workload,
                  make_reconfig,
                  make_framing,
                  make_extremes,
+                 make_windows,
                  lambda: make_notch("notch", (1, 7), (200000, 100000), 1006, True),
                  lambda: make_notch("notch_h0_h2", (0, 2), (150000, 250000), 1007, False),
                  lambda: make_notch("notch_h3_h4", (3, 4), (200000, 50000), 1008, False),
@@ -275,6 +297,23 @@ CASE_BUILDERS = [make_workload,
 
 
 # Dwell checks
+
+# bounds of the FFT output magnitude and of a bin's power for window code 3, and the ideal
+# full-scale tone, 64 x 16384 x sqrt(2) / 4
+CODE3_FFT_BOUND = 370776
+CODE3_POWER_BOUND = 2148044408
+FULL_SCALE_TONE = 64 * 16384 * math.sqrt(2.0) / 4.0
+
+
+def largest_fft_magnitude(samples, code, config):
+    whitened = model.whiten_dwell(samples, config["coefs"])
+    frames = [model.fft64(model.window_frame(frame, code)) for frame in model.corner_turn(whitened)]
+    return max(math.hypot(real, imag) for frame in frames for real, imag in frame)
+
+
+def full_scale(samples):
+    return all(i in (32767, -32768) and q in (32767, -32768) for i, q in samples)
+
 
 def processed_dwells(case):
     # samples, window code and config index of every processed dwell, framed independently of the model
@@ -342,6 +381,28 @@ def check_properties(case, words):
         print(f"  notched bins under the interpolation: {floors}")
     if case.name == "framing":
         require(words.count(model.DROP_MARKER) == 10, "ten drop markers")
+    if case.name == "windows":
+        codes = [code for samples, code, index in processed_dwells(case)]
+        changes = set(zip(codes, codes[1:]))
+        wanted = {(0, 3), (1, 3), (2, 3), (3, 0), (3, 1), (3, 2), (3, 3)}
+        require(wanted <= changes, "code 3 after codes 0 to 3, and codes 0 to 2 after code 3, on consecutive dwells")
+        rectangular = [(samples, result, events, index)
+                       for (samples, code, _), (result, events, index) in zip(processed_dwells(case), details)
+                       if code == 3]
+        acting = [dict(events) for samples, result, events, index in rectangular
+                  if any(events[name] for name in ("twiddle1_saturated", "twiddle2_saturated", "power_saturated"))]
+        require(not acting, f"{len(rectangular)} dwells on code 3, no FFT or power saturation acts")
+        tones = [(samples, result, index) for samples, result, events, index in rectangular if full_scale(samples)]
+        require(len(tones) == 3 and all(index == 0 for samples, result, index in tones),
+                "three full-scale tones on code 3, identity whitener")
+        for samples, result, index in tones:
+            largest = largest_fft_magnitude(samples, 3, case.configs[index])
+            power = max(result["A"])
+            reached = abs(largest - FULL_SCALE_TONE) < 1.0
+            require(reached and largest <= CODE3_FFT_BOUND and power <= CODE3_POWER_BOUND,
+                    f"tone at bin {model.doppler_bin(result['peak'])}: FFT output {largest:.1f} "
+                    f"(bound {CODE3_FFT_BOUND}, tone {FULL_SCALE_TONE:.1f}), bin power {power} "
+                    f"(bound {CODE3_POWER_BOUND})")
     if case.name == "reconfig":
         first, second = case.configs
         differ = all(a != b for a, b in zip(first["coefs"], second["coefs"]))

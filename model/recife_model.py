@@ -20,6 +20,11 @@ DROP_MARKER = 0x0000_0000_0000_FFFF
 # notch interpolation reciprocals, floor(65536 / (2h + 2) + 0.5)
 NOTCH_RECIPROCALS = [(65536 + half + 1) // (2 * half + 2) for half in range(8)]
 
+# Table 3 is w[n] = 0.5, stored by the rule of the other tables. It is built here from that rule
+# rather than taken from the ROM generator, so that a wrong ROM table shows against the model.
+RECTANGULAR_WINDOW = [min(65535, max(0, math.floor(0.5 * 65536 + 0.5)))] * PULSES
+WINDOW_TABLES = [WINDOWS[0], WINDOWS[1], WINDOWS[2], RECTANGULAR_WINDOW]
+
 IDENTITY_COEFS = [1024, 0, 1024, 0, 0, 1024, 0, 0, 0, 1024]
 DEFAULT_CONFIG = {"coefs": IDENTITY_COEFS, "notch_on": False, "half": 0, "noise": 0}
 
@@ -121,7 +126,7 @@ def corner_turn(samples):
 # Window
 
 def window_frame(frame, code):
-    table = WINDOWS[0 if code == 3 else code]
+    table = WINDOW_TABLES[code]
     output = []
     for n, (i, q) in enumerate(frame):
         scaled_i = (i * table[n] + 32768) >> 16
@@ -354,8 +359,6 @@ def process_stream(entries, configs, schedule, events=None):
             index = schedule[min(starts, len(schedule) - 1)] if schedule else 0
             config = configs[index]
             window_code = window & 3
-            if window_code == 3 and events is not None:
-                events["reserved_window"] += 1
             starts += 1
             dwell = []
 

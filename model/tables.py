@@ -5,7 +5,7 @@ import math
 import pathlib
 import sys
 
-WINDOW_NAMES = ("Hann", "Hamming", "Blackman")
+WINDOW_NAMES = ("Hann", "Hamming", "Blackman", "rectangular")
 
 
 def window_value(code, n):
@@ -14,7 +14,9 @@ def window_value(code, n):
         return 0.5 - 0.5 * math.cos(phase)
     if code == 1:
         return 0.54 - 0.46 * math.cos(phase)
-    return 0.42 - 0.5 * math.cos(phase) + 0.08 * math.cos(2.0 * phase)
+    if code == 2:
+        return 0.42 - 0.5 * math.cos(phase) + 0.08 * math.cos(2.0 * phase)
+    return 0.5
 
 
 def window_table(code):
@@ -39,7 +41,7 @@ def twiddle_exponents():
     return sorted(first | second)
 
 
-WINDOWS = [window_table(code) for code in range(3)]
+WINDOWS = [window_table(code) for code in range(4)]
 WINDOW_HALF = 32
 TWIDDLES = [twiddle(exponent) for exponent in range(64)]
 TWIDDLE_EXPONENTS = twiddle_exponents()
@@ -56,10 +58,10 @@ def window_rom_text():
              ");",
              "",
              "  always_comb begin",
-             "    // The window unit reads only the first half of each symmetric table, and the sample",
-             "    // port turns the reserved code 3 into code 0, so no other entry is ever addressed.",
+             "    // The window unit reads only the first half of each symmetric table, so no other",
+             "    // entry is ever addressed.",
              "    case ({table_select, index})"]
-    for code in range(3):
+    for code in range(len(WINDOWS)):
         for n in range(WINDOW_HALF):
             lines.append(f"      8'd{code * 64 + n}: coefficient = 16'd{WINDOWS[code][n]};")
     lines += ["      default: coefficient = 16'd0;",

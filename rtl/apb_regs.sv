@@ -28,9 +28,9 @@ module apb_regs
   // synchronized core reset, from the clk domain
   input  logic          core_rst_n,
 
-  // status events: 0 framing error, 1 reserved window
-  input  logic [1:0]    event_request,
-  output logic [1:0]    event_acknowledge,
+  // status events: 0 framing error
+  input  logic [0:0]    event_request,
+  output logic [0:0]    event_acknowledge,
 
   // counter snapshot handshake
   output logic          count_request,
@@ -44,10 +44,10 @@ module apb_regs
   logic        core_running;
   logic        core_in_reset;
   logic        apply_pending;
-  logic [1:0]  event_seen;
-  logic [1:0]  event_set;
-  logic [1:0]  event_clear;
-  logic [1:0]  sticky;
+  logic [0:0]  event_seen;
+  logic [0:0]  event_set;
+  logic [0:0]  event_clear;
+  logic [0:0]  sticky;
   logic        count_seen;
   logic [31:0] counts;
 
@@ -95,7 +95,7 @@ module apb_regs
     .sync_out (count_seen)
   );
 
-  for (genvar i = 0; i < 2; i++) begin : event_crossing
+  for (genvar i = 0; i < 1; i++) begin : event_crossing
     sync_cell event_sync (
       .clk      (apb_pclk),
       .rst_n    (rst_n),
@@ -173,7 +173,7 @@ module apb_regs
       read_value[0] = apply_pending;
     end
     if (select_status) begin
-      read_value[3:0] = {core_in_reset, sticky, apply_pending};
+      read_value[3:0] = {core_in_reset, 1'b0, sticky, apply_pending};
     end
     if (select_counts) begin
       read_value = counts;
@@ -251,12 +251,12 @@ module apb_regs
 
   // collect status events, setting wins over clearing
   assign event_set   = event_seen & ~event_acknowledge;
-  assign event_clear = {2{write_accepted & select_status}} & request_data[2:1];
+  assign event_clear = write_accepted & select_status & request_data[1];
 
   always_ff @(posedge apb_pclk or negedge rst_n) begin
     if (!rst_n) begin
-      event_acknowledge <= 2'b00;
-      sticky            <= 2'b00;
+      event_acknowledge <= 1'b0;
+      sticky            <= 1'b0;
     end else begin
       event_acknowledge <= event_seen;
       sticky            <= (sticky & ~event_clear) | event_set;

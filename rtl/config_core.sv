@@ -26,11 +26,10 @@ module config_core
   input  logic          word_sent,
   input  logic          marker_sent,
   input  logic          framing_error,
-  input  logic          reserved_window,
 
   // status toward the APB side
-  output logic [1:0]    event_request,
-  input  logic [1:0]    event_acknowledge,
+  output logic [0:0]    event_request,
+  input  logic [0:0]    event_acknowledge,
   input  logic          count_request,
   output logic          count_acknowledge,
   output logic [31:0]   count_snapshot
@@ -46,10 +45,10 @@ module config_core
   spectrum_cfg_t staging_spectrum;
 
   logic          apb_running;
-  logic [1:0]    event_pulse;
-  logic [1:0]    event_waiting;
-  logic [1:0]    event_seen;
-  logic [1:0]    event_launch;
+  logic [0:0]    event_pulse;
+  logic [0:0]    event_waiting;
+  logic [0:0]    event_seen;
+  logic [0:0]    event_launch;
 
   logic          count_seen;
   logic [15:0]   words;
@@ -124,7 +123,7 @@ module config_core
     .sync_out (apb_running)
   );
 
-  for (genvar i = 0; i < 2; i++) begin : event_crossing
+  for (genvar i = 0; i < 1; i++) begin : event_crossing
     sync_cell event_sync (
       .clk      (clk),
       .rst_n    (rst_n),
@@ -141,17 +140,17 @@ module config_core
   );
 
   // Send status events by four-phase handshake. Events are dropped while the APB side is in
-  // reset, so none from before an APB reset reaches the cleared sticky bits.
-  assign event_pulse  = {reserved_window, framing_error};
+  // reset, so none from before an APB reset reaches the cleared sticky bit.
+  assign event_pulse  = framing_error;
   assign event_launch = event_waiting & ~event_request & ~event_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_waiting <= 2'b00;
-      event_request <= 2'b00;
+      event_waiting <= 1'b0;
+      event_request <= 1'b0;
     end else if (!apb_running) begin
-      event_waiting <= 2'b00;
-      event_request <= 2'b00;
+      event_waiting <= 1'b0;
+      event_request <= 1'b0;
     end else begin
       event_waiting <= (event_waiting & ~event_launch) | event_pulse;
       event_request <= (event_request & ~event_seen) | event_launch;

@@ -11,7 +11,6 @@ package recife_pkg;
   // per-dwell tag kept beside each corner-turn bank
   typedef struct packed {
     logic [1:0]    window;
-    logic          reserved;
     spectrum_cfg_t spectrum;
   } dwell_tag_t;
 

@@ -103,14 +103,13 @@ module recife_sme
   spectrum_cfg_t working_spectrum;
   logic          apply_request;
   logic          apply_acknowledge;
-  logic [1:0]    event_request;
-  logic [1:0]    event_acknowledge;
+  logic [0:0]    event_request;
+  logic [0:0]    event_acknowledge;
   logic          count_request;
   logic          count_acknowledge;
   logic [31:0]   count_snapshot;
   logic          between_dwells;
   logic          framing_error;
-  logic          reserved_window;
   logic          word_sent;
   logic          marker_sent;
 
@@ -152,7 +151,6 @@ module recife_sme
     .word_sent         (word_sent),
     .marker_sent       (marker_sent),
     .framing_error     (framing_error),
-    .reserved_window   (reserved_window),
     .event_request     (event_request),
     .event_acknowledge (event_acknowledge),
     .count_request     (count_request),
@@ -193,8 +191,7 @@ module recife_sme
     .marker_room      (marker_room),
     .dwell_commit     (dwell_commit),
     .dwell_drop       (dwell_drop),
-    .framing_error    (framing_error),
-    .reserved_window  (reserved_window)
+    .framing_error    (framing_error)
   );
 
   // front end on the front clock

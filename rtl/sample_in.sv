@@ -31,8 +31,7 @@ module sample_in
   input  logic          marker_room,
   output logic          dwell_commit,
   output logic          dwell_drop,
-  output logic          framing_error,
-  output logic          reserved_window
+  output logic          framing_error
 );
 
   // The port register, head and second entry hold three samples in all. A sample always passes
@@ -134,7 +133,6 @@ module sample_in
   assign dwell_commit    = final_sample;
   assign dwell_drop      = early_last | run_marker;
   assign framing_error   = early_last | (final_sample & ~port_last);
-  assign reserved_window = in_dwell & at_first & port_window == 2'd3;
 
   // Snapshot the configuration in every cycle that can accept sample 0, so that the copy
   // taken is the one in force at the handshake, even if the working copy changes then.
@@ -153,11 +151,9 @@ module sample_in
   // capture the window code with sample 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dwell_tag.window   <= 2'd0;
-      dwell_tag.reserved <= 1'b0;
+      dwell_tag.window <= 2'd0;
     end else if (in_dwell & at_first) begin
-      dwell_tag.window   <= (port_window == 2'd3) ? 2'd0 : port_window;
-      dwell_tag.reserved <= port_window == 2'd3;
+      dwell_tag.window <= port_window;
     end
   end
 

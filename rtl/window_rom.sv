@@ -8,8 +8,8 @@ module window_rom (
 );
 
   always_comb begin
-    // The window unit reads only the first half of each symmetric table, and the sample
-    // port turns the reserved code 3 into code 0, so no other entry is ever addressed.
+    // The window unit reads only the first half of each symmetric table, so no other
+    // entry is ever addressed.
     case ({table_select, index})
       8'd0: coefficient = 16'd0;
       8'd1: coefficient = 16'd163;
@@ -107,6 +107,38 @@ module window_rom (
       8'd157: coefficient = 16'd63884;
       8'd158: coefficient = 16'd64937;
       8'd159: coefficient = 16'd65469;
+      8'd192: coefficient = 16'd32768;
+      8'd193: coefficient = 16'd32768;
+      8'd194: coefficient = 16'd32768;
+      8'd195: coefficient = 16'd32768;
+      8'd196: coefficient = 16'd32768;
+      8'd197: coefficient = 16'd32768;
+      8'd198: coefficient = 16'd32768;
+      8'd199: coefficient = 16'd32768;
+      8'd200: coefficient = 16'd32768;
+      8'd201: coefficient = 16'd32768;
+      8'd202: coefficient = 16'd32768;
+      8'd203: coefficient = 16'd32768;
+      8'd204: coefficient = 16'd32768;
+      8'd205: coefficient = 16'd32768;
+      8'd206: coefficient = 16'd32768;
+      8'd207: coefficient = 16'd32768;
+      8'd208: coefficient = 16'd32768;
+      8'd209: coefficient = 16'd32768;
+      8'd210: coefficient = 16'd32768;
+      8'd211: coefficient = 16'd32768;
+      8'd212: coefficient = 16'd32768;
+      8'd213: coefficient = 16'd32768;
+      8'd214: coefficient = 16'd32768;
+      8'd215: coefficient = 16'd32768;
+      8'd216: coefficient = 16'd32768;
+      8'd217: coefficient = 16'd32768;
+      8'd218: coefficient = 16'd32768;
+      8'd219: coefficient = 16'd32768;
+      8'd220: coefficient = 16'd32768;
+      8'd221: coefficient = 16'd32768;
+      8'd222: coefficient = 16'd32768;
+      8'd223: coefficient = 16'd32768;
       default: coefficient = 16'd0;
     endcase
   end

@@ -1,8 +1,13 @@
-# Recife-SME functional mode
+# Recife-SME functional mode, 150 MHz grade (the grade that the flow closes). The 135 MHz grade's
+# constraints set ::recife_core_period to 7.407 and source this file; every port budget is the same
+# in nanoseconds in both grades.
 source /opt/signoff/sdc.tcl
+if {![info exists ::recife_core_period]} {
+  set ::recife_core_period 6.667
+}
 
 # clocks
-create_clock -name clk -period 7.407 [get_ports clk]
+create_clock -name clk -period $::recife_core_period [get_ports clk]
 create_clock -name apb_pclk -period 20.0 [get_ports apb_pclk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -62,8 +67,8 @@ set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 # The clocks are asynchronous. Every crossing is a synchronizer first stage or data held
 # stable by the apply and status handshakes, so the path only has to settle within one core
 # cycle, which is less than the two synchronizer stages that qualify it.
-set_max_delay 7.407 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
-set_max_delay 7.407 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay $::recife_core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_max_delay $::recife_core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 
 # No hold relation exists between asynchronous clocks; the setup bound above stays.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]

@@ -26,8 +26,8 @@ module apb_regs_tb;
   logic          apply_request;
   logic          apply_acknowledge = 1'b0;
   logic          core_rst_n = 1'b1;
-  logic [1:0]    event_request = 2'b00;
-  logic [1:0]    event_acknowledge;
+  logic [0:0]    event_request = 1'b0;
+  logic [0:0]    event_acknowledge;
   logic          count_request;
   logic          count_acknowledge = 1'b0;
   logic [31:0]   count_snapshot = 32'd0;
@@ -495,16 +495,15 @@ module apb_regs_tb;
     wait_not_pending();
     check_config_registers();
 
-    // status events
-    $display("step: status events and write 1 to clear");
+    // framing event, write 1 to clear, and bit 2 deaf to writes
+    $display("step: status event and write 1 to clear");
     send_event(0);
     apb_idle(1);
     read_expect(12'h008, 32'h0000_0002, 1'b0);
-    send_event(1);
-    apb_idle(1);
-    read_expect(12'h008, 32'h0000_0006, 1'b0);
+    write_expect(12'h008, 32'h0000_0004, 1'b0);
+    read_expect(12'h008, 32'h0000_0002, 1'b0);
     write_expect(12'h008, 32'h0000_0002, 1'b0);
-    read_expect(12'h008, 32'h0000_0004, 1'b0);
+    read_expect(12'h008, 32'h0000_0000, 1'b0);
     write_expect(12'h008, 32'h0000_0004, 1'b0);
     read_expect(12'h008, 32'h0000_0000, 1'b0);
 
@@ -513,49 +512,49 @@ module apb_regs_tb;
     // decoded at edge E0 + k + 2.
     $display("step: event against a status read and a clear");
     for (int k = 0; k < 5; k++) begin
-      for (int index = 0; index < 2; index++) begin
-        read_value(12'h008, status_read);
-        check(status_read[2:1] == 2'b00, "status not clear before the race");
-        @(posedge apb_pclk);
-        #1;
-        event_request[index] = 1'b1;
-        repeat (k) @(posedge apb_pclk);
-        #0.5;
-        transfer(1'b0, 12'h008, 32'd0, status_read, error);
-        if (k + 2 <= 3) begin
-          check(status_read[index+1] === 1'b0, $sformatf("read at edge %0d saw the event early", k + 2));
-        end else begin
-          check(status_read[index+1] === 1'b1, $sformatf("read at edge %0d missed the event", k + 2));
-        end
-        wait (event_acknowledge[index] === 1'b1);
-        #1;
-        event_request[index] = 1'b0;
-        wait (event_acknowledge[index] === 1'b0);
-        read_value(12'h008, status_final);
-        check(status_final[index+1] === 1'b1, "event lost");
-        write_expect(12'h008, 32'h0000_0006, 1'b0);
-
-        // clear in the same edge as the set, or one edge either side
-        @(posedge apb_pclk);
-        #1;
-        event_request[index] = 1'b1;
-        repeat (k) @(posedge apb_pclk);
-        #0.5;
-        write_expect(12'h008, 32'h0000_0006, 1'b0);
-        wait (event_acknowledge[index] === 1'b1);
-        #1;
-        event_request[index] = 1'b0;
-        wait (event_acknowledge[index] === 1'b0);
-        read_value(12'h008, status_final);
-        if (k + 2 < 3) begin
-          check(status_final[index+1] === 1'b1, $sformatf("clear before the set at k=%0d lost the event", k));
-        end else if (k + 2 == 3) begin
-          check(status_final[index+1] === 1'b1, "clear in the set edge won over the set");
-        end else begin
-          check(status_final[index+1] === 1'b0, $sformatf("clear after the set at k=%0d kept the bit", k));
-        end
-        write_expect(12'h008, 32'h0000_0006, 1'b0);
+      read_value(12'h008, status_read);
+      check(status_read[2:1] == 2'b00, "status not clear before the race");
+      @(posedge apb_pclk);
+      #1;
+      event_request[0] = 1'b1;
+      repeat (k) @(posedge apb_pclk);
+      #0.5;
+      transfer(1'b0, 12'h008, 32'd0, status_read, error);
+      if (k + 2 <= 3) begin
+        check(status_read[1] === 1'b0, $sformatf("read at edge %0d saw the event early", k + 2));
+      end else begin
+        check(status_read[1] === 1'b1, $sformatf("read at edge %0d missed the event", k + 2));
       end
+      check(status_read[2] === 1'b0, "STATUS bit 2 set by a framing event");
+      wait (event_acknowledge[0] === 1'b1);
+      #1;
+      event_request[0] = 1'b0;
+      wait (event_acknowledge[0] === 1'b0);
+      read_value(12'h008, status_final);
+      check(status_final[1] === 1'b1, "event lost");
+      write_expect(12'h008, 32'h0000_0006, 1'b0);
+
+      // clear in the same edge as the set, or one edge either side
+      @(posedge apb_pclk);
+      #1;
+      event_request[0] = 1'b1;
+      repeat (k) @(posedge apb_pclk);
+      #0.5;
+      write_expect(12'h008, 32'h0000_0006, 1'b0);
+      wait (event_acknowledge[0] === 1'b1);
+      #1;
+      event_request[0] = 1'b0;
+      wait (event_acknowledge[0] === 1'b0);
+      read_value(12'h008, status_final);
+      if (k + 2 < 3) begin
+        check(status_final[1] === 1'b1, $sformatf("clear before the set at k=%0d lost the event", k));
+      end else if (k + 2 == 3) begin
+        check(status_final[1] === 1'b1, "clear in the set edge won over the set");
+      end else begin
+        check(status_final[1] === 1'b0, $sformatf("clear after the set at k=%0d kept the bit", k));
+      end
+      check(status_final[2] === 1'b0, "STATUS bit 2 set by a framing event");
+      write_expect(12'h008, 32'h0000_0006, 1'b0);
     end
 
     // counts arrive as consistent pairs

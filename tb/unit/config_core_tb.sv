@@ -30,8 +30,8 @@ module config_core_tb;
   spectrum_cfg_t working_spectrum;
   logic          apply_request;
   logic          apply_acknowledge;
-  logic [1:0]    event_request;
-  logic [1:0]    event_acknowledge;
+  logic [0:0]    event_request;
+  logic [0:0]    event_acknowledge;
   logic          count_request;
   logic          count_acknowledge;
   logic [31:0]   count_snapshot;
@@ -40,7 +40,6 @@ module config_core_tb;
   logic word_sent = 1'b0;
   logic marker_sent = 1'b0;
   logic framing_error = 1'b0;
-  logic reserved_window = 1'b0;
 
   int errors = 0;
   int checks = 0;
@@ -120,7 +119,6 @@ module config_core_tb;
     .word_sent         (word_sent),
     .marker_sent       (marker_sent),
     .framing_error     (framing_error),
-    .reserved_window   (reserved_window),
     .event_request     (event_request),
     .event_acknowledge (event_acknowledge),
     .count_request     (count_request),
@@ -520,19 +518,14 @@ module config_core_tb;
     $display("both resets sweep: done");
   endtask
 
-  // pulse a status source for one clk cycle
-  task automatic pulse_event(input int index);
+  // pulse the framing error source for one clk cycle
+  task automatic pulse_event();
     @(posedge clk);
     #0.5;
-    if (index == 0) begin
-      framing_error = 1'b1;
-    end else begin
-      reserved_window = 1'b1;
-    end
+    framing_error = 1'b1;
     @(posedge clk);
     #0.5;
-    framing_error   = 1'b0;
-    reserved_window = 1'b0;
+    framing_error = 1'b0;
   endtask
 
   task automatic pulse_counts(input bit words, input bit markers, input int count);
@@ -649,37 +642,37 @@ module config_core_tb;
     $display("step: both resets across an apply");
     sweep_both_resets(260.0, 2.9);
 
-    // status events reach the sticky bits
+    // framing events reach the sticky bit, and bit 2 stays 0
     $display("step: status events");
     traffic = 1;
-    for (int index = 0; index < 2; index++) begin
-      repeat (5) begin
-        repeat ($random(seed) & 63) @(posedge clk);
-        pulse_event(index);
-        repeat (3) begin
-          pulse_event(index);
-        end
-        repeat (60) @(posedge clk);
-        read_value(12'h008, data);
-        check(data[index+1] === 1'b1 && data[2-index] === 1'b0,
-              $sformatf("STATUS 0x%08h after event %0d", data, index));
-        write_expect(12'h008, 32'd1 << (index + 1), 1'b0);
-        read_value(12'h008, data);
-        check(data[2:1] === 2'b00, "write 1 to clear failed");
+    repeat (5) begin
+      repeat ($random(seed) & 63) @(posedge clk);
+      pulse_event();
+      repeat (3) begin
+        pulse_event();
       end
+      repeat (60) @(posedge clk);
+      read_value(12'h008, data);
+      check(data[2:1] === 2'b01, $sformatf("STATUS 0x%08h after framing events", data));
+      write_expect(12'h008, 32'h4, 1'b0);
+      read_value(12'h008, data);
+      check(data[2:1] === 2'b01, $sformatf("STATUS 0x%08h after writing 1 to bit 2", data));
+      write_expect(12'h008, 32'h2, 1'b0);
+      read_value(12'h008, data);
+      check(data[2:1] === 2'b00, "write 1 to clear failed");
     end
 
     // an event during the previous handshake is not lost
     $display("step: event during a handshake");
     for (int gap = 0; gap < 12; gap++) begin
-      pulse_event(0);
+      pulse_event();
       wait (dut_apb.sticky[0] === 1'b1);
       #1;
       fork
         write_expect(12'h008, 32'h2, 1'b0);
         begin
           repeat (gap) @(posedge clk);
-          pulse_event(0);
+          pulse_event();
         end
       join
       repeat (60) @(posedge clk);
@@ -701,7 +694,7 @@ module config_core_tb;
     // core reset during an event handshake sets the bit at most once
     $display("step: core reset during event handshakes");
     for (int i = 0; i < 30; i++) begin
-      pulse_event(1);
+      pulse_event();
       #(i * 4.1);
       core_reset_pulse();
       repeat (8) @(posedge apb_pclk);
@@ -718,8 +711,8 @@ module config_core_tb;
       offset = i * 5.3;
       fork
         begin
-          pulse_event(0);
-          pulse_event(1);
+          pulse_event();
+          pulse_event();
         end
         begin
           #(offset);

@@ -77,7 +77,6 @@ module corner_turn_tb;
     for (int d = 0; d < count; d++) begin
       status = $fscanf(fd, "%d %d %d %d %d", dwell.length, window, notch_on, half, noise);
       dwell.tag.window            = 2'(window);
-      dwell.tag.reserved          = 1'b0;
       dwell.tag.spectrum.notch_on = 1'(notch_on);
       dwell.tag.spectrum.notch_half = 3'(half);
       dwell.tag.spectrum.noise    = 32'(noise);

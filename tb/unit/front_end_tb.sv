@@ -25,7 +25,6 @@ module front_end_tb;
   logic          dwell_commit;
   logic          dwell_drop;
   logic          framing_error;
-  logic          reserved_window;
   logic          psd_open = 1'b1;
   spectrum_cfg_t gate_spectrum_cfg;
   logic          win_valid;
@@ -93,8 +92,7 @@ module front_end_tb;
     .marker_room      (marker_room),
     .dwell_commit     (dwell_commit),
     .dwell_drop       (dwell_drop),
-    .framing_error    (framing_error),
-    .reserved_window  (reserved_window)
+    .framing_error    (framing_error)
   );
 
   whitener #(

@@ -24,7 +24,6 @@ module sample_in_tb;
   logic          dwell_commit;
   logic          dwell_drop;
   logic          framing_error;
-  logic          reserved_window;
 
   always #5 clk = ~clk;
 
@@ -50,8 +49,7 @@ module sample_in_tb;
     .marker_room      (marker_room),
     .dwell_commit     (dwell_commit),
     .dwell_drop       (dwell_drop),
-    .framing_error    (framing_error),
-    .reserved_window  (reserved_window)
+    .framing_error    (framing_error)
   );
 
   // port items
@@ -88,12 +86,11 @@ module sample_in_tb;
     coef_set_t     coef;
     spectrum_cfg_t spectrum;
     logic [1:0]    window;
-    logic          reserved;
   } snapshot_t;
 
   sample_t   passed [$];
   snapshot_t snapshots [$];
-  logic [3:0] events [$];
+  logic [2:0] events [$];
 
   int        model_count = 0;
   logic      model_discarding = 1'b0;
@@ -120,21 +117,19 @@ module sample_in_tb;
     events[$][bit_number] = 1'b1;
   endfunction
 
-  // framing rules, applied to each accepted sample; bits: commit, drop, error, reserved
+  // framing rules, applied to each accepted sample; bits: commit, drop, error
   task automatic model_handshake(item_t item, logic [1:0] ready_before);
-    events.push_back(4'b0000);
+    events.push_back(3'b000);
     if (!model_discarding) begin
       if (model_count == 0) begin
         // the bank is not checked again right after a dropped dwell, which had it checked
         if (!ready_before[model_bank] && drop_cycle != cycle - 1) begin
           fail($sformatf("sample 0 accepted while bank %0d was not ready", model_bank));
         end
-        if (item.window == 2'd3) add_event(3);
         model_dwell++;
         if (!item.last) begin
           snapshots.push_back('{dwell: model_dwell, coef: working_coef, spectrum: working_spectrum,
-                                window: item.window == 2'd3 ? 2'd0 : item.window,
-                                reserved: item.window == 2'd3});
+                                window: item.window});
         end
       end
       if (item.last && model_count != 255) begin
@@ -226,8 +221,7 @@ module sample_in_tb;
       // the whitener reads it from the cycle after the hand-off, the bank tag six cycles later
       if (snapshot_hold > 0 && !(smp_valid && smp_index == 8'd0)) begin
         if (dwell_coef !== current_snapshot.coef || dwell_tag.spectrum !== current_snapshot.spectrum
-            || dwell_tag.window !== current_snapshot.window
-            || dwell_tag.reserved !== current_snapshot.reserved) begin
+            || dwell_tag.window !== current_snapshot.window) begin
           snapshot_bad[current_snapshot.dwell] = 1'b1;
         end
         snapshot_hold--;
@@ -235,13 +229,12 @@ module sample_in_tb;
       // events come as a sample leaves the port register, in the cycle after its handshake
       // unless the buffer is full
       if (dut.moving) begin
-        logic [3:0] want;
-        want = events.size() > 0 ? events.pop_front() : 4'bxxxx;
-        if ({reserved_window, framing_error, dwell_drop, dwell_commit} !== want) begin
-          fail($sformatf("events %b, expected %b", {reserved_window, framing_error, dwell_drop, dwell_commit},
-                         want));
+        logic [2:0] want;
+        want = events.size() > 0 ? events.pop_front() : 3'bxxx;
+        if ({framing_error, dwell_drop, dwell_commit} !== want) begin
+          fail($sformatf("events %b, expected %b", {framing_error, dwell_drop, dwell_commit}, want));
         end
-      end else if ({reserved_window, framing_error, dwell_drop, dwell_commit} != 4'b0000) begin
+      end else if ({framing_error, dwell_drop, dwell_commit} != 3'b000) begin
         fail("framing event with no sample leaving the port register");
       end
       if (dut.port_held) held_cycles++;

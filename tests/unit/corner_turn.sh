@@ -38,7 +38,7 @@ for length in lengths:
     samples = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(256)]
     frames = recife_model.corner_turn(samples)
     order = [sample for frame in frames for sample in frame]
-    window = rng.randint(0, 2)
+    window = rng.randint(0, 3)
     notch_on = rng.randint(0, 1)
     half = rng.randint(0, 7)
     noise = rng.randint(0, (1 << 32) - 1)

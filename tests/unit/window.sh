@@ -27,14 +27,12 @@ import recife_model
 path, seed, inject = sys.argv[1], int(sys.argv[2]), int(sys.argv[3])
 rng = random.Random(seed)
 
-# The sample port replaces the reserved code 3 with code 0, so the window unit only ever sees
-# codes 0 to 2 and its ROM holds no fourth table. The top-level extremes case covers code 3.
 frames = []
 # full scale on every table
-for code in range(3):
+for code in range(4):
     frames.append((code, [(32767, -32768)] * 32 + [(-32768, 32767)] * 32))
-for number in range(37):
-    code = rng.randint(0, 2)
+for number in range(36):
+    code = rng.randint(0, 3)
     scale = rng.choice([32768, 1024, 16])
     frames.append((code, [(rng.randint(-scale, scale - 1), rng.randint(-scale, scale - 1)) for _ in range(64)]))
 

@@ -1,2 +1,0 @@
-rtl.patch
-bench.patch
