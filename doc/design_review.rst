@@ -145,7 +145,9 @@ Release 1.2
 
 The plan of the release 1.2 change (specification, section Release 1.2 change) was reviewed in the same
 way before the ECO was signed off, by a reviewer who had no part in it and was given the requirements,
-the specification and the interface document.
+the specification and the interface document. The change was an ECO on release 1.1's layout, built
+from commit 00cd8a8, and is part of the base RTL from release 1.3 on. The layout checks named below
+ran on the ECO layout through that commit's ``window-`` targets.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +168,8 @@ the specification and the interface document.
        at a time on the current netlist, so both hops keep their buffers and runs of removed flops
        bridge in turn. The ECO extracts and repairs hold only where it misses.
      - sign-off's hold slack in shift mode at the fast corner and ``structure`` (no undriven net) on
-       the ECO layout, ``make window-own-checks`` (scan shift through every chain at its new length)
+       the ECO layout, and the scan shift check through every chain at its new length on it
+       (``make window-own-checks`` at 00cd8a8)
    * - E2
      - Removing ``reserved`` from ``dwell_tag_t`` moves the window bits from ``dwell_tag[38:37]`` to
        ``[37:36]``, so the layout's ``dwell_tag[37]`` holds window bit 0 and the patched synthesis's
@@ -198,7 +201,8 @@ the specification and the interface document.
        ``RESERVED_WINDOW`` now reads 0. The requirements name three window tables, and release 1.2 has
        four.
      - low
-     - None in the block, since the change keeps every register but ``STATUS`` bit 2. The integration
-       notes tell the chip how the releases differ at the ports and registers, and the fourth table
-       is recorded as a change to the requirements' three.
+     - None in release 1.2, since the change keeps every register but ``STATUS`` bit 2. The
+       integration notes tell the chip how the releases differ at the ports and registers, and the
+       fourth table is recorded as a change to the requirements' three. From release 1.3 on, the
+       ``REVISION`` register tells releases apart (Recife-SME interface, Release number).
      - documents only (integration notes, README)

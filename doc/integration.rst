@@ -4,15 +4,17 @@ Recife-SME integration notes
 Recife-SME is one flat hard block, 1.4 times as wide as it is tall, with six SRAM macros inside. It
 takes range gates on a sample stream at its west edge, returns moments at its east edge, and is
 configured over APB3 at its north edge. You place it as a macro, feed its TopMetal1 supply pins from
-your TopMetal2 straps, drive its two clocks and two resets, and time its ports with the views that
-``make window-views`` writes for release 1.2. The ports and registers are specified in the interface
+your TopMetal2 straps, drive its two clocks and two resets, and time its ports with the hand-off
+views of release 1.2 (Hand-off views). The ports and registers are specified in the interface
 document, and the floorplan, grid and clock tree in the floorplan document.
 
-These notes describe release 1.2. It is release 1.1's layout with one functional ECO, which makes
-window code 3 a rectangular window and retires ``STATUS`` bit 2 (Recife-SME specification, Release 1.2
-change). The ECO removed 18 cells, the eight registers of the retired status event and ten cells that
-served only them. It added three (two tie cells and an AO21 on bit 15 of the window ROM output) and
-moved none, so the outline, the pins, the supply pins and the clock tree are those of release 1.1.
+These notes describe release 1.2, which is built from its commit (``git checkout 00cd8a8``, then
+``make signoff``). Main holds release 1.3, a 150 MHz grade of the same function on a new base layout.
+Release 1.3 is work in progress and not signed off, and these notes move to it once it is. Release 1.2
+is release 1.1's layout with one functional ECO, which makes window code 3 a rectangular window and
+retires ``STATUS`` bit 2 (Recife-SME specification, Release 1.2 change). The ECO removed 18 cells,
+the eight registers of the retired status event and ten cells that served only them. It added three
+(two tie cells and an AO21 on bit 15 of the window ROM output) and moved none, so the outline, the pins, the supply pins and the clock tree are those of release 1.1.
 Release 1.1 itself has release 1.0's RTL, outline, pins, modes and port budgets, with a new clock tree,
 shared tie cells, a new layer RC fit and a branch balance after routing.
 
@@ -21,7 +23,9 @@ built in the release 1.2 run, unless it says otherwise. The ECO's sign-off passe
 did the project's own checks of the layout (scan shift, idle power, clock-path transition, TopMetal2
 spacing, current density, clock branch balance and SRAM lead, and the check of the views) and the
 four-state reset check on the release 1.2 RTL. Figures marked *estimate* rest on the typical corner
-alone or on the SRAMs' abstract views. Targets come from the specification and are final.
+alone or on the SRAMs' abstract views. Targets come from the specification and are final. Where a
+figure names a check such as ``make idle-power``, the release 1.2 run made it on the ECO layout
+through the ``window-`` targets of 00cd8a8.
 
 Changes from release 1.1
 ------------------------
@@ -60,8 +64,9 @@ again, scaled by the ratio of the two gains, or accept the difference.
 
 Software that polled ``RESERVED_WINDOW`` to catch code 3 now always reads 0 there. Because the
 block's ``ID`` is unchanged, it cannot tell release 1.1 from release 1.2, and software must take the
-release from the chip's own identification. Scan patterns must be generated again on the release 1.2
-netlist, because chains 3, 4 and 7 are shorter.
+release from the chip's own identification. From release 1.3 on, the ``REVISION`` register tells
+releases apart (Recife-SME interface, Release number). Scan patterns must be generated again on the
+release 1.2 netlist, because chains 3, 4 and 7 are shorter.
 
 Everything else at the ports is unchanged. The pins, outline, abstract, supply pins, port budgets,
 modes and resets are those of release 1.1, and the LEF view is the same file as release 1.1's, byte for
@@ -448,15 +453,17 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views/`` from the database named by ``FINAL_ODB``, the
-``6_final.odb`` of the post-route repair variant (``ECO_VARIANT``, by default ``final``), which holds
-release 1.1. ``make window-views`` runs it on the ECO's database (the ``window_eco`` variant) into
-``build/views_window/``, with the parasitics of the ECO's sign-off run, and
-``make window-views-check`` checks those views. The views are built, never committed, and the figures in
-these notes are those of the views that ``make window-views`` built from the ECO layout of the release
-1.2 run. The standard cells are timed with the run-time platform's Liberty, which is the one the flow
-and sign-off use. The kit's ``libs.ref`` holds a later revision, which timed the first pass's repaired
-database (``eco2``) 0.13 ns worse on its worst path. It has not been compared on the clean runs or on
-the release 1.2 views.
+``6_final.odb`` of the post-route repair variant (``ECO_VARIANT``, by default ``final``), and
+``make views-check`` checks them. On main that database is release 1.3's layout. Release 1.2's views
+come from the ECO's database (the ``window_eco`` variant) at commit 00cd8a8, where
+``make window-views`` writes them into ``build/views_window/`` with the parasitics of the ECO's
+sign-off run and ``make window-views-check`` checks them. That commit's ``make signoff`` runs both.
+The views are built, never committed, and the figures in these notes are those of the views that
+``make window-views`` built from the ECO layout of the release 1.2 run. The standard cells are timed
+with the run-time platform's Liberty, which is the one the flow and sign-off use. The kit's
+``libs.ref`` holds a later revision, which timed the first pass's repaired database (``eco2``)
+0.13 ns worse on its worst path. It has not been compared on the clean runs or on the release 1.2
+views.
 
 .. list-table::
    :header-rows: 1

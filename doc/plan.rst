@@ -884,11 +884,18 @@ Release 1.2 change
 ------------------
 
 Release 1.2 gives window code 3 the rectangular table, which release 1.1 reserved, and retires the
-reserved-window status bit. The change is made as a functional ECO on the signed-off layout of release
-1.1, because the block is past RTL freeze. The frozen RTL, testbench, cases, model and flow scripts stay
-as they are and still build release 1.1. The RTL, model and test changes are patches in ``eco/`` that
-``make window-tree`` applies to a copy under ``build/``, and ``eco/window_eco.tcl`` applies the change to
-release 1.1's routed database. The procedure is described in the ECO guide (Recife-SME late changes).
+reserved-window status bit. It was made as a functional ECO on the signed-off layout of release 1.1,
+because the block was past RTL freeze. Its build kept the frozen RTL, testbench, cases, model and flow
+scripts, applied the RTL, model and test patches to a copy under ``build/``, and ran an ECO script on
+release 1.1's routed database. Those files are read at the release commit 00cd8a8
+(``git show 00cd8a8:eco/rtl.patch``), and the ECO guide follows the procedure (Recife-SME late changes).
+
+From release 1.3's base on, the change is part of the RTL. The patches are applied in ``rtl/``, and
+the testbench, cases and model carry the change too. The RTL delta below gives it unit by unit, and
+``rtl/`` holds its right-hand column together with release 1.3's own additions, such as the
+``REVISION`` register (Recife-SME interface). The sections after it, on the layout, the scan chains
+and the routing, describe the release 1.2 ECO on release 1.1's layout. Release 1.3 is laid out again
+from the RTL and needs no such ECO.
 
 RTL delta
 ~~~~~~~~~
@@ -921,8 +928,8 @@ apart from ``STATUS`` bit 2, the framing rules and the timing of every stream ar
 Changes to the layout
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ECO starts from release 1.1's final database, ``final/6_final.odb``, as ``make signoff`` builds it.
-Every cell that the change does not name keeps its master, place and orientation.
+The ECO starts from release 1.1's final database, ``final/6_final.odb``, as ``make signoff`` builds it
+at 00cd8a8. Every cell that the change does not name keeps its master, place and orientation.
 
 .. list-table::
    :header-rows: 1
@@ -975,7 +982,7 @@ the guides, and the detailed router draws only the nets whose wires were cleared
 removed, rewired or new cell, 37 nets. The router also moves some neighbouring wires to make room, so
 sign-off counts 110 nets whose wiring differs from release 1.1. Antennas are checked and repaired after
 the route. No placement, clock tree or full detailed routing runs again. The ECO then extracts as
-sign-off does and repairs only what misses (nothing did in the runs so far).
+sign-off does and repairs only what misses (nothing did in the release 1.2 runs).
 
 The new gate adds one AO21 to the path from ``u_corner_turn.ct_window`` through the ROM into
 ``operand_coefficient[15]``, after the ROM's last gate and straight into the register, which has no

@@ -69,6 +69,9 @@ drop markers it derives must equal the number in the case.
 Runs
 ----
 
+The bench's list in ``design.json`` names the twelve runs that sign-off makes, and the table gives
+each of them.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42
@@ -130,11 +133,13 @@ Runs
        clocks
    * - ``+test=framing``
      - Sends the framing case as one stream and checks each word against its slot, then checks
-       ``COUNTS``, that ``FRAMING_ERROR`` and ``RESERVED_WINDOW`` are set, and that each clears on its
-       own when 1 is written to it. The dwells must start with every window code 0 to 3. Then sends
-       eight 12-sample dwells with ``m_ready`` low. Four or five must be taken before ``s_ready``
-       stays low, and all eight markers must follow in order once ``m_ready`` rises.
-     - Framing rules, drop markers, marker back-pressure, sticky status bits, window code 3
+       ``COUNTS``, that ``FRAMING_ERROR`` is set and ``STATUS`` bit 2 is 0, that a write of 1 to bit 2
+       changes nothing, and that ``FRAMING_ERROR`` clears when 1 is written to it. The dwells must
+       start with every window code 0 to 3. Then sends eight 12-sample dwells with codes 0 to 3 and
+       ``m_ready`` low. Four or five must be taken before ``s_ready`` stays low, and all eight markers
+       must follow in order once ``m_ready`` rises.
+     - Framing rules, drop markers, marker back-pressure, the sticky status bit, window code 3 in a
+       dwell without ``s_last``
    * - ``+test=idle``
      - After 1,500 idle cycles, applies a configuration with no traffic; the acknowledge must come
        within 1 µs. Then starts 16 dwells, each a set number of cycles (0 to 128) after the previous
@@ -150,10 +155,13 @@ Runs
        ``APPLY`` must be refused while the core is in reset. ``COUNTS`` must read 4 words and 2 markers
        after that traffic.
      - Every error case of the interface document, register reset values and read-back, ``COUNTS``
-   * - ``+test=extremes``
-     - Sends the extremes case under its schedule (config 1 for dwells 5 and 7), applying each change
-       between dwells.
-     - Full-scale, saturating, zero-power and velocity-wrap gates against the model
+   * - ``+test=windows``
+     - Sends the eight dwells of the windows case back to back and checks every word against the
+       model, that all four codes start dwells, that ``STATUS`` bit 2 stays 0 and that a write of 1 to
+       it is ignored. Then sends the extremes case under its schedule (config 1 for dwells 5 and 7),
+       applying each change between dwells.
+     - Window code 3 after and before every code, E3 (full-scale tones on code 3); full-scale,
+       saturating, zero-power and velocity-wrap gates against the model
    * - ``+test=notch``
      - Sends the four notch cases under their schedules, half-widths 0 to 7 in turn.
      - R9, notch and noise arithmetic against the model
@@ -171,6 +179,9 @@ the one following it (one step each). With ``clk`` low it raises ``scan_mode``, 
 word of the reset configuration. A bin left valid across the reset would complete a power bank, which
 the moment unit would then turn into a stray word. To catch that word, every step and the run's end
 wait more than 140 cycles after the last expected word.
+
+``+test=extremes`` still runs the extremes case alone, but it is not in the bench's list, since the
+windows run covers it.
 
 Every run that holds ``m_ready`` high prints ``FIGURE latency_cycles N``, the worst gate of the run.
 The workload run prints ``FIGURE gate_cycles N``, the mean number of cycles between the handshakes of
@@ -229,10 +240,9 @@ with ``PASS`` or ``FAIL``. ``make unit`` runs all twelve in turn and keeps each 
 each and requires every one to fail. Both run in ``make ci``.
 
 The window bench failed from the ROM trimming of beb3d13 until its vectors were corrected. It fed
-the window unit the reserved code 3, which the sample port replaces with code 0 before the unit, and
-whose table the ROM no longer holds, so the unit returned zeros where the bench expected table 0.
-The bench now feeds codes 0 to 2 only. Code 3 is covered at the top level by the framing case, where
-the sample port maps it to table 0 and sets the reserved-window status bit.
+the window unit code 3, which release 1.1 reserved and whose table its ROM did not hold, so the unit
+returned zeros where the bench expected table 0. Since release 1.2 the bench feeds all four codes,
+a full-scale frame on each and random frames over all four, and checks code 3 against the model.
 
 Coverage
 --------
@@ -257,11 +267,12 @@ added:
      - 100% (556 of 556)
 
 Most of the gap was ROM entries that the design never addresses. The generator of the window and
-twiddle ROMs now writes only the entries that are read: codes 0 to 2 and the first 32 entries of each
-window table (the window unit folds the pulse index onto the first half, and the sample port stores
-code 3 as code 0), and the 31 exponents that the two FFT multipliers form. Each ROM ends with a
-default item that no address reaches. The one point that needed a new test was the scan-mode arm
-of the reset synchronizer's bypass, which the stopped-clock resets reach.
+twiddle ROMs now writes only the entries that are read: the first 32 entries of each window table
+(the window unit folds the pulse index onto the first half), and the 31 exponents that the two FFT
+multipliers form. Release 1.1 held tables 0 to 2, since its sample port stored code 3 as code 0, and
+release 1.2 added table 3. Each ROM ends with a default item that no address reaches. The one point
+that needed a new test was the scan-mode arm of the reset synchronizer's bypass, which the
+stopped-clock resets reach.
 
 Code that no input reaches is left out of the count by an exclusion in the sign-off configuration,
 which gives the reason. You must keep each reason true when the RTL changes.
@@ -275,7 +286,7 @@ which gives the reason. You must keep each reason true when the RTL changes.
      - Why no input reaches it
    * - ``window_rom``
      - default item
-     - Only codes 0 to 2 with indexes 0 to 31 reach the ROM, and each has its own item.
+     - Only codes 0 to 3 with indexes 0 to 31 reach the ROM, and each has its own item.
    * - ``twiddle_rom``
      - default item
      - Only the exponents ``e1(m)`` and ``4 e2(m)`` reach the ROM, and each has its own item.
@@ -343,16 +354,19 @@ within the request's crossing time, taken as 12 ``clk`` cycles.
 Release 1.2 testbench
 ---------------------
 
-Release 1.2 keeps the frozen testbench, cases and model of release 1.1 and changes them by
-``eco/bench.patch``, which ``make window-tree`` applies to a copy together with the RTL patch. The
-patch was written from the specification, apart from the RTL patch, and its cases are generated in
-the copy by the patched model.
+Release 1.2 changed the testbench, cases and model for window code 3 and the retired ``STATUS``
+bit 2. The change was written from the specification, apart from the RTL change, and was first a
+patch that the release 1.2 build applied to a copy (``git show 00cd8a8:eco/bench.patch``). It is now
+part of ``tb/``, ``tests/`` and ``model/`` itself, and the top-level testbench with its package stays
+locked. You run the changed bench as any other, with ``make bench`` or by hand from the project root
+(Running the testbench), and its cases are regenerated in ``tests/cases/`` by
+``python3 model/gen_cases.py``.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Release 1.2
+     - Change
    * - reference model
      - Code 3 uses table 3, built from the storage rule (every entry 32768), not read from the ROM
        generator. The reserved-window event is gone.
@@ -368,29 +382,28 @@ the copy by the patched model.
      - Gains a code 3 dwell without ``s_last`` followed by 255 surplus samples, which must queue no
        marker.
    * - ``+test=windows``
-     - Checks every word of the ``windows`` case against the model, that all four codes start dwells,
-       that ``STATUS`` bit 2 stays 0 and that a write of 1 to it is ignored, then runs the
-       ``extremes`` case. It takes the place of ``+test=extremes`` in the bench's list, which holds
-       twelve runs at most.
+     - New (Runs). It takes the place of ``+test=extremes`` in the bench's list, which holds twelve
+       runs at most.
    * - every run
      - ``STATUS`` bit 2 reads 0 wherever the bench reads ``STATUS``. The framing run expects 0x2 after
        its code 3 dwells, and writes of 0x4 and 0xD leave ``FRAMING_ERROR`` as it is and bit 2 at 0.
    * - case folder
-     - ``+cases=FOLDER/``, by default ``tests/cases/``, since sign-off runs the simulation from the
-       repository root and the copy's cases lie under ``build/``.
+     - ``+cases=FOLDER/`` names the folder of the cases, by default ``tests/cases/``. The release 1.2
+       build needed it for the copy's cases under ``build/``, and sign-off runs the default.
    * - unit benches
      - ``sample_in`` carries code 3 in the bank tag; ``apb_regs`` and ``config_core`` have one event;
        ``corner_turn`` takes tag codes 0 to 3; ``front_end`` and ``window`` check code 3 against the
        model, the window unit with full-scale and random frames on all four codes.
 
-Applied alone to the release 1.1 RTL, the patched bench fails: ``test=windows`` on the code 3 words
-and on ``STATUS`` bit 2 (0x4), ``test=framing`` on its code 3 words and three ``STATUS`` checks, the
-model self-check on the ROM generator's table 3, and the window, front end and sample port unit runners.
+When it was written, the changed bench was also run alone on the release 1.1 RTL, where it failed as
+it must: ``test=windows`` on the code 3 words and on ``STATUS`` bit 2 (0x4), ``test=framing`` on its
+code 3 words and three ``STATUS`` checks, the model self-check on the ROM generator's table 3, and the
+window, front end and sample port unit runners.
 
-The unit benches of ``apb_regs``, ``config_core`` and ``corner_turn`` also pass on the release 1.1
+The unit benches of ``apb_regs``, ``config_core`` and ``corner_turn`` also passed on the release 1.1
 RTL, since no event source is left for bit 2 at their level; only the top-level bench shows that
 change. The stall runs still use codes 0 to 2 only, so code 3 is not run under ``m_ready``
-back-pressure. Two further mutant draws (seeds 2 and 3) on the patched RTL also passed their
+back-pressure. Two further mutant draws (seeds 2 and 3) on the release 1.2 RTL also passed their
 thresholds, but showed survivors in units the change does not touch (a Booth digit of the whitener
 multiplier, missing resets in ``window``, ``corner_turn``, ``moment`` and ``sync_cell``, clock-gate
 pins, the FFT's counter). They are listed here and were not addressed.

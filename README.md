@@ -4,27 +4,35 @@ Recife-SME is the spectral moment estimator of a phased-array weather-radar rece
 range gate as a 64-pulse dwell of four range-oversampled complex samples, whitens each pulse, turns
 the dwell around in two SRAM banks, windows and transforms each sub-gate with a 64-point FFT, sums
 the periodograms, notches the clutter, and returns signal power, removed clutter power, mean velocity
-and spectrum width for every gate. It runs at 135 MHz with one sample a cycle, is configured over
-APB3, and is built on IHP SG13G2 as one flat block with six SRAM macros.
+and spectrum width for every gate. It runs at 135 MHz with one sample a cycle (release 1.3 adds a
+150 MHz grade), is configured over APB3, and is built on IHP SG13G2 as one flat block with six SRAM
+macros.
 
 ![Routed layout of release 1.2: cell density with Metal5 and TopMetal1 (release 1.2 run)](runs/layout_routed.png)
 
-**Status: release 1.2 signed off.** Release 1.2 is release 1.1's signed-off layout with one
-functional ECO: window code 3, which release 1.1 reserved, selects a rectangular window at half gain,
-and `STATUS` bit 2 (`RESERVED_WINDOW`) is retired. The frozen RTL and flow build release 1.1's layout,
-`eco/rtl.patch` and `eco/bench.patch` change a copy of the RTL, testbench and model, and
-`eco/window_eco.tcl` applies the change to the routed database (Recife-SME late changes). One
-`make signoff` in a fresh clone built both layouts and ended `signoff: every step passed`, with
-`SIGNOFF PASS` for release 1.1 (`signoff/recife_sme.toml`) and for the ECO
-(`signoff/recife_sme_eco.toml`) and every one of the project's own checks passing on both (run record
-"Release 1.2"). The list of open items, `tb/pending`, is empty. Releases 1.0 and 1.1 stay buildable
-from their commits (Releases).
+**Status: release 1.3 in progress.** Main now holds release 1.3, a 150 MHz (6.667 ns) grade of
+release 1.2's function on a new base layout that carries spare cells and a metal-set revision field
+(`REVISION`, Recife-SME interface). The same layout is judged for the 135 MHz grade too. Release 1.3
+is work in progress and has not been signed off, so it has no figures yet. The targets table below
+still gives release 1.2's figures from its release run, until release 1.3 is signed off.
 
-**RTL freeze.** The RTL is frozen at commit 8a0874f. The outline is fixed from then on: die
-1,756.80 × 1,254.96 µm (1.40:1), core 1,736.64 × 1,232.28 µm, sized for 53% starting utilization
-of the frozen netlist (655,301 µm² of standard cells plus 484,043 µm² of SRAM). Every later RTL change
-needs a reason from a report, a review or a failing test, and is made as a patch in `eco/` on the
-frozen RTL. Release 1.1 changes no RTL; release 1.2 changes it by `eco/rtl.patch`.
+Release 1.2, the last signed-off release, is release 1.1's layout with one functional ECO: window
+code 3, which release 1.1 reserved, selects a rectangular window at half gain, and `STATUS` bit 2
+(`RESERVED_WINDOW`) is retired. It is built from its own commit (`git checkout 00cd8a8`, then
+`make signoff`), where the RTL and testbench patches and the ECO script are read
+(`git show 00cd8a8:eco/window_eco.tcl`, Recife-SME late changes). One `make signoff` in a fresh clone
+of that commit built both layouts and ended `signoff: every step passed`, with `SIGNOFF PASS` for
+release 1.1 and for the ECO and every one of the project's own checks passing on both (run record
+"Release 1.2"). Releases 1.0 and 1.1 are built from their own commits too (Releases).
+
+**RTL freeze.** Releases 1.0 to 1.2 share the RTL frozen at commit 8a0874f and the outline fixed
+from then on: die 1,756.80 × 1,254.96 µm (1.40:1), core 1,736.64 × 1,232.28 µm, sized for 53%
+starting utilization of the frozen netlist (655,301 µm² of standard cells plus 484,043 µm² of SRAM).
+Release 1.1 changed no RTL. Release 1.2 changed it by a patch that its build applied to a copy
+(`git show 00cd8a8:eco/rtl.patch`), so that the frozen files still built release 1.1's layout. From
+release 1.3 on, that change is part of `rtl/`, `tb/` and `model/`, and the flow builds the layout
+from them. Every RTL change after a freeze needs a reason from a report, a review or a failing test,
+and a change to a signed-off layout is made as an ECO (Recife-SME late changes).
 
 The requirements name three window tables. Release 1.2 adds the fourth, rectangular one at the
 system's request for elevations without ground clutter, as a change to those requirements (design
@@ -32,9 +40,12 @@ review, E5).
 
 ## Targets and results
 
-Figures are of the release 1.2 ECO layout in the release 1.2 run, unless the row says otherwise. The
-correlation and stage-margin rows judge the flow stages, which build release 1.1's layout, and come
-from the same run.
+**Release 1.2 figures, from the release 1.2 run** (fresh clone of 00cd8a8, run record "Release
+1.2"). They stay here until release 1.3 is signed off, and none of them is a figure of release 1.3.
+Each is of the release 1.2 ECO layout at 135 MHz, unless the row says otherwise. The correlation and
+stage-margin rows judge the flow stages, which built release 1.1's layout, and come from the same
+run. The last column names the run and the target that gave each figure. The `window-` targets are
+those of 00cd8a8, which ran the project's checks on the ECO layout, and main has none of them.
 
 | Target | Specification | Result | Run, check |
 |---|---|---|---|
@@ -79,22 +90,25 @@ repair, so the routed block holds 58,179 cells against 63,581 in release 1.0, an
 | Release | Commit | Command | Verdict | Run record | Changes |
 |---|---|---|---|---|---|
 | 1.0 | b6ff26b | `git checkout b6ff26b`, then `make signoff FLOW_CPUS=0-6 NUM_CORES=7 SIGNOFF_CORES=7 CORRELATION_CPUS=0-6` | `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` | "Sign-off from a clean checkout", sections Third clean checkout and Release checks | first release |
-| 1.1 | 12d10cc (flow and scripts); documents and run records follow it | `make signoff` | `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults`; `--release`: `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` | "Release 1.1" | clock tree rooted at the registers' centre with 4x leaves and 8x levels, branches and SRAM leads trimmed after routing; shared tie cells; power recovery after each repair; layer capacitance fitted on long nets; goals of 59.0 mW and 855,000 µm²; the plan's clock budgets judged by `make clock-lead`; open items in `tb/pending` |
-| 1.2 | 00cd8a8 | `make signoff` | `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` (release 1.1's layout) and `SIGNOFF PASS recife_sme_eco: 31 passed; not applicable: rebuilt, levels, faults` (the ECO); `--release` of the ECO: `SIGNOFF PASS recife_sme_eco: 31 passed; not applicable: rebuilt, levels, faults` | "Release 1.2" | window code 3 selects a rectangular window at half gain and `STATUS` bit 2 reads 0, by a functional ECO on release 1.1's layout (`eco/`); ECO sign-off configuration with a `[frozen]` table; release 1.1's checks and the ECO's run side by side in `make signoff` |
+| 1.1 | 12d10cc (flow and scripts); documents and run records follow it | `git checkout 12d10cc`, then `make signoff` | `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults`; `--release`: `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` | "Release 1.1" | clock tree rooted at the registers' centre with 4x leaves and 8x levels, branches and SRAM leads trimmed after routing; shared tie cells; power recovery after each repair; layer capacitance fitted on long nets; goals of 59.0 mW and 855,000 µm²; the plan's clock budgets judged by `make clock-lead`; open items in `tb/pending` |
+| 1.2 | 00cd8a8 | `git checkout 00cd8a8`, then `make signoff` | `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` (release 1.1's layout) and `SIGNOFF PASS recife_sme_eco: 31 passed; not applicable: rebuilt, levels, faults` (the ECO); `--release` of the ECO: `SIGNOFF PASS recife_sme_eco: 31 passed; not applicable: rebuilt, levels, faults` | "Release 1.2" | window code 3 selects a rectangular window at half gain and `STATUS` bit 2 reads 0, by a functional ECO on release 1.1's layout (`eco/` at 00cd8a8); ECO sign-off configuration with a `[frozen]` table; release 1.1's checks and the ECO's run side by side in `make signoff` |
 
-Release 1.0 stays buildable from its commit with the command in its row. Commit b6ff26b changes no
-RTL, constraint, flow script or flow setting against f97b15a, whose clean run built the release, but
-`make signoff` has not been run on b6ff26b itself. The command names the thread counts because the
-Makefile of b6ff26b defaults to eight flow threads, and a layout repeats exactly only at the thread
-count it was built with. From release 1.1 on, the defaults are those seven threads.
+Main builds release 1.3, so each signed-off release is built from its own commit with the command in
+its row. The release 1.2 run rebuilt release 1.1's final database byte for byte from 00cd8a8 as well.
+For release 1.0, commit b6ff26b changes no RTL, constraint, flow script or flow setting against
+f97b15a, whose clean run built the release, but `make signoff` has not been run on b6ff26b itself.
+The command names the thread counts because the Makefile of b6ff26b defaults to eight flow threads,
+and a layout repeats exactly only at the thread count it was built with. From release 1.1 on, the
+defaults are those seven threads.
 
 ### Release 1.2
 
-Release 1.2 is the block as the chip receives it: `rtl/` with the `eco/` patches, built by the ECO
-script on release 1.1's layout. A fresh clone of 00cd8a8 ran plain `make signoff` with the
-Makefile's defaults. It built release 1.1's layout and signed it off as before, then applied the
-patches to a copy, synthesized the patched RTL, ran the ECO on release 1.1's final database and
-signed off the result with the same limits. The two lines of checks ran side by side, and the
+Release 1.2 is release 1.1's RTL changed by `eco/rtl.patch`, with its testbench and model changed by
+`eco/bench.patch`, and built by the ECO script `eco/window_eco.tcl` on release 1.1's layout. These
+files are read at its commit (`git show 00cd8a8:eco/rtl.patch`). A fresh clone of 00cd8a8 ran
+plain `make signoff` with the Makefile's defaults. It built release 1.1's layout and signed it off as
+before, then applied the patches to a copy, synthesized the patched RTL, ran the ECO on release 1.1's
+final database and signed off the result with the same limits. The two lines of checks ran side by side, and the
 command took 2 h 21 min. The ECO started from release 1.1's final database byte for byte (md5
 9799896d…, as in the release 1.1 run), and its layout is byte for byte the one that the ECO gave on
 the working build. The verdicts:
@@ -228,10 +242,9 @@ the passing run it starts from. Both were repaired (d9f706b, 247bb59) and then c
 | `tb/` | the top-level testbench (locked), the unit benches and the list of open items (`tb/pending`) |
 | `model/` | the bit-exact reference model, its self-check, and the generators of the test cases and ROM tables |
 | `tests/` | test cases (`tests/cases/`) and unit bench runners (`tests/unit/`) |
-| `flow/` | constraints by mode (`flow/sdc/`), the ORFS settings and their hook scripts |
-| `eco/` | the release 1.2 change: RTL and testbench patches on the frozen files, their order, and the ECO script on the routed database |
+| `flow/` | constraints by mode and grade (`flow/sdc/`), the ORFS settings and their hook scripts |
 | `scripts/` | the run-time platform generator and the project's own checks |
-| `signoff/` | the sign-off configurations of release 1.1 and of the release 1.2 ECO, their shared settings, and the locked limits |
+| `signoff/` | the sign-off configurations of the 150 MHz grade (`recife_sme_150.toml`) and the 135 MHz grade (`recife_sme.toml`), their shared settings (`recife_sme.common.toml`), and the locked limits of each grade |
 | `doc/` | specification, interface, design review, floorplan, integration notes, test plan |
 | `runs/` | run records and the run table |
 
@@ -245,10 +258,11 @@ The test command is `.ci/run`, which installs what the machine lacks and runs `m
 Makefile's defaults. From a fresh clone of de2d693 with an empty home folder it passed in 19 min 47 s,
 alone on 15 cores, with the eight flow threads and sign-off jobs that were the defaults then. From a
 fresh clone of 908d9a0, with an empty home folder and held to a single CPU beside other runs, it
-passed in about 41 minutes; its time on seven free CPUs has not been measured. Release 1.2 adds the
+passed in about 41 minutes; its time on seven free CPUs has not been measured. Release 1.2 added the
 ECO configuration's `lock,design,bench` and the patched unit benches (4 min 21 s of a fresh clone);
 from a fresh clone of c90a22d with an empty home folder, on CPUs 7-14 beside the release checks, it
-passed in 30 min 6 s.
+passed in 30 min 6 s. From release 1.3 on, `make ci` runs the 135 MHz configuration's `lock,design`
+in place of those two steps. Its time with that change has not been measured.
 
 The flow runs `NUM_CORES` threads on the CPUs `FLOW_CPUS`, 7 on 0-6 by default, and sign-off
 `SIGNOFF_CORES` jobs, 7 by default. Keep these defaults for `make signoff`, since a layout repeats
@@ -258,7 +272,7 @@ which moves them between CPUs but leaves the thread count as it was.
 
 | Target | What it does |
 |---|---|
-| `make ci` | case and model checks, four-state reset check, the unit benches and their faults, `signoff --only lock,design,bench,mutants,coverage`, the ECO configuration's `lock,design,bench` and the patched unit benches, the flow through global placement with its checks and their fault cases, on to detailed placement, `signoff --early`, and the floorplan check on the placed database with its fault cases |
+| `make ci` | case and model checks, four-state reset check, the unit benches and their faults, `signoff --only lock,design,bench,mutants,coverage` on the 150 MHz configuration and `--only lock,design` on the 135 MHz one (`make signoff-ci`), the flow through global placement with its checks and their fault cases, on to detailed placement, `signoff --early`, and the floorplan check on the placed database with its fault cases |
 | `make bench` | the top-level testbench as sign-off runs it |
 | `make unit` | every unit bench (also in `make ci`) |
 | `make whitener-regression` | the short regression at each legal `WHITEN_MULTIPLIERS` |
@@ -266,12 +280,8 @@ which moves them between CPUs but leaves the thread count as it was.
 | `make views` | the hand-off views from the routed database (`FINAL_ODB`), into `build/views/` |
 | `make views-check` | each view against that database; `make views-check-faults` shows it failing on damaged copies |
 | `make eco` | the post-route repair stage on sign-off's extraction, into the `final` variant that sign-off reads |
-| `make signoff` | every stage from a clean checkout to GDS, the post-route repair, `signoff run` and the project's own checks on release 1.1's layout, and beside them the release 1.2 ECO with its sign-off and the same checks, with seven flow threads on CPUs 0-6 and seven sign-off jobs |
-| `make window-tree` | the patched copy of `rtl/`, `tb/`, `tests/`, `model/` and `design.json` in `build/window_eco/tree` |
-| `make window-build` | the patched copy, its synthesis (`window-synth`) and the ECO on release 1.1's final database (`window-eco`) |
-| `make window-signoff` | `signoff run signoff/recife_sme_eco.toml` and the project's own checks, clock lead, four-state check and views on the ECO layout |
-| `make window-unit`, `make window-ci` | the patched unit benches, and the ECO configuration's `lock,design,bench` (both in `make ci`) |
-| `make window-faults` | the own checks', clock balance and views checks' fault cases on the ECO layout |
+| `make signoff` | every stage from a clean checkout to GDS and the post-route repair, then two lines side by side on the one layout, with their output prefixed `150:` and `135:`: `signoff run` of the 150 MHz grade with the project's own checks, and `make signoff-run-135`; seven flow threads on CPUs 0-6 and seven sign-off jobs |
+| `make signoff-run-135` | `signoff run signoff/recife_sme.toml`, the sign-off of the 135 MHz grade on the same layout, with its own limits and constraints (`flow/sdc/recife_sme_func_135.sdc`) |
 | `make own-checks` | scan shift, idle power, clock-tree slew, TopMetal2 spacing and grid current density on the signed-off layout |
 | `make clock-report` | skew, insertion delay, the branch balance of `clk` (0.08 ns) and SRAM clock lead at the slow and fast corners on the clock-tree database; `make clock-lead` gives the same on the signed-off layout with sign-off's parasitics |
 | `make rc-correlation` | total wire capacitance and worst setup slack, global route against sign-off's extraction at the slow corner |
@@ -280,7 +290,7 @@ which moves them between CPUs but leaves the thread count as it was.
 | `make net-correlation` | the worst paths net by net, global route against sign-off's extraction at the slow corner |
 | `make cell-breakdown` | cells and area by class and by unit, on the placed and the signed-off databases |
 | `make buffer-need` | the repair buffers binned by sign-off's setup slack through them, on the signed-off layout |
-| `make power-sources` | writes the IR check's supply feed points into the sign-off configuration, from the grid's TopMetal1 pins |
+| `make power-sources` | writes the IR check's supply feed points into the settings that both grades share, from the grid's TopMetal1 pins |
 | `make layout-image` | a small picture of the placed design; `make layout-image-routed` for the routed one |
 | `make unit-faults` | each of eight unit bench runners with one wrong expected value; each must fail and report that value |
 | `make faults` | every fault target in turn (flow CI, floorplan, the five own checks, clock branch balance, correlation, net correlation, cell breakdown, views, unit benches); it goes on past a failure and lists the targets that failed |
