@@ -120,7 +120,7 @@ check-floorplan-faults:
 	done
 	@echo "check_floorplan: every fault caught"
 
-# placed timing by unit at the slow corner
+# placed timing by unit and of the SRAM paths at the slow corner
 timing-place:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/unit_timing.tcl RUN_LOG_NAME_STEM=unit_timing RECIFE_ODB=$(PLACED_ODB)
 

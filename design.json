@@ -3,6 +3,7 @@
   "files": [
     "rtl/recife_pkg.sv",
     "rtl/apb_regs.sv",
+    "rtl/metal_revision.sv",
     "rtl/clock_control.sv",
     "rtl/clock_gate.sv",
     "rtl/config_core.sv",

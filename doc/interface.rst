@@ -253,10 +253,24 @@ completes.
      - read, write
      - 0
      - [31:0] noise level per bin, subtracted from every bin
+   * - 0x050
+     - ``REVISION``
+     - read
+     - 0x13
+     - [7:0] ``RELEASE``: the release of the layout, 0x13 for release 1.3, set by metal
 
 Fields not listed read as 0 and ignore writes.
 
 A framing event in the core sets ``STATUS.FRAMING_ERROR`` within ten ``apb_pclk`` cycles. Events that come closer together than that are merged into one.
+
+Release number
+~~~~~~~~~~~~~~
+
+``ID`` reads 0x534D4501 in every release. ``REVISION.RELEASE`` tells releases apart from 1.3 on, with
+the major number in bits [7:4] and the minor in bits [3:0]. Releases 1.0 to 1.2 have no ``REVISION``
+register: a read of 0x050 there returns 0 with ``apb_pslverr`` high. Each bit of ``RELEASE`` comes from
+a pair of tie cells, one of each polarity, placed beside each other, so a metal-only change sets a new
+release number by moving the bit's connection to the other cell of its pair.
 
 Configuration and apply
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,7 +288,7 @@ A transfer completes with ``apb_pslverr`` high, and changes nothing, in these ca
 
 * a write to ``COEF0`` to ``COEF9``, ``NOTCH`` or ``NOISE`` while an apply is pending;
 * a write of 1 to ``CONTROL.APPLY`` while an apply is pending or while the core is in reset;
-* a write to ``ID`` or ``COUNTS``;
+* a write to ``ID``, ``COUNTS`` or ``REVISION``;
 * any transfer to an address outside the table, or with ``apb_paddr[1:0]`` not 0. A read then returns 0.
 
 A write of 0 to ``CONTROL.APPLY`` does nothing and completes without error.

@@ -1000,3 +1000,118 @@ synthesis names the tag registers ``dwell_tag[37:36]`` where the layout keeps ``
 Synthesis also names some of the FFT's stage 3 delay registers differently from release 1.1. The
 equivalence check matches renamed registers, and proved the next state of every one of the layout's
 5,011 registers against the patched synthesis, so the layout keeps its names.
+
+Release 1.3: 150 MHz grade
+--------------------------
+
+Release 1.3 is a new all-layer layout of release 1.2's function for a receiver that samples each
+beam-channel at 4.1667 MS/s (36 m range sampling). The core clock stays 36 times the sample rate, so
+the block runs at 150 MHz. The same layout is also signed off at 135 MHz, so one base serves both chips.
+Everything the chip sees stays as in release 1.2: die, pins and pin order, the port budgets in
+nanoseconds, the APB and scan clocks, uncertainty, corners and OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - Functional constraints
+     - Sign-off configuration
+   * - 150 MHz
+     - 6.667 ns
+     - ``flow/sdc/recife_sme_func.sdc``
+     - ``signoff/recife_sme_150.toml``, the 150 MHz limits and goals of 65.5 mW and 870,000 µm²
+   * - 135 MHz
+     - 7.407 ns
+     - ``flow/sdc/recife_sme_func_135.sdc``
+     - ``signoff/recife_sme.toml``, the 135 MHz limits and goals of 59.0 mW and 870,000 µm²
+
+The flow closes the 150 MHz constraints, so every 135 MHz path has 0.74 ns more than the flow gave it.
+The power goal at 150 MHz is release 1.1's 59.0 mW at the same energy per sample. The port budgets
+are the chip's share of each port path in wire and clock-to-output, which do not scale with the clock,
+so the 150 MHz grade leaves the block 0.74 ns less inside each port path.
+
+RTL changes and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A trial synthesis and placement of release 1.2's RTL at 6.667 ns (run record "Trial at 150 MHz")
+ended 0.049 ns short at the slow corner with ideal clocks, under 1% of the period, in the whitener's
+multiplier rows, the moment unit's second sum and the ``m_ready`` path into the output register. The
+flow's later stages have given about 0.26 ns over the placement figure in every clean run, so no
+pipeline register, split adder or registered port is added. The datapath is release 1.2's, and so
+are the throughput of one gate every 256 cycles and the latency, at most 488 cycles in the testbench
+against the budget of 640.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2
+     - Release 1.3
+   * - ``apb_regs``
+     - ``ID`` only
+     - ``REVISION`` at 0x050, read only, ``RELEASE`` [7:0] = 0x13 (Recife-SME interface, Registers)
+   * - ``metal_revision`` (new)
+     -
+     - eight bits, each with an ``sg13g2_tiehi`` and an ``sg13g2_tielo`` beside each other, the bit
+       wired to one of them
+
+``ID`` keeps 0x534D4501, since the locked testbench reads it in full. ``REVISION`` adds no flip-flop:
+its field feeds the read multiplexer of ``apb_prdata``, which is registered as before.
+
+Clock plan at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM read path still binds. At the slow corner the macro's clock-to-output is 5.39 ns at a 0.2 ns
+clock slew and 28 fF (5.1 to 5.3 ns at lighter loads and sharper edges), 5.66 ns with the 5% derate.
+With 0.32 ns of scan flip-flop setup and 0.22 ns of uncertainty, 0.47 ns of the 6.667 ns period
+remains for wire and skew before any clock lead, against 1.2 ns at 7.407 ns. The trial's read paths
+kept 0.585 to 0.717 ns with ideal clocks, and the paths into the macros 2.86 ns or more, so the macros'
+registered inputs can give the lead that the reads need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget at 6.667 ns
+     - Reason
+   * - SRAM clock lead over its read registers
+     - at least 0.6 ns at the slow corner, 0.2 ns at every corner (unchanged)
+     - 0.47 ns plus 0.6 ns leaves about 1.07 ns for the read register's wire and skew, and the read
+       registers sit within 50 µm of their pins. The inputs keep 2.2 ns or more after giving the lead.
+   * - branch balance of the core clock
+     - mean arrivals within 0.08 ns at the slow and the fast corner (unchanged)
+     - The skew between the gated branches and the free-running one counts against setup on one
+       side and hold on the other, and 0.08 ns is 1.2% of the period.
+   * - skew between communicating registers
+     - no budget, reported
+     - Timing repair sees the propagated clocks, so a skewed pair is repaired as a path. The
+       uncertainty of 0.22 ns stays jitter and margin.
+   * - clock-path transition
+     - 0.20 ns at every tree pin (unchanged)
+     - The read budget above takes the macro's clock-to-output at a 0.2 ns slew.
+
+The tree is built as for release 1.1, with the branch roots at the centre of their registers (section
+Tree structure). The tree builder moves some roots from where the pre-tree hook put them, which release
+1.1 left untraced. Release 1.3 traces it on its own run (run record "Release 1.3"), and keeps or fixes
+it with the reason.
+
+Spare cells and revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare-cell groups stand on a regular grid over the standard-cell rows, so that a later metal-only change
+finds a group within 150 µm of any point of the rows. Each group holds the same mix of cells that late
+logic fixes most often need: two-input NAND and NOR gates, an inverter, an AND-OR, a 2-to-1 multiplexer,
+a buffer and a flip-flop with reset, with a tie cell that holds their inputs. The groups add about 1% to
+the block's cells. They are placed and fixed before global placement, their outputs are left open, and
+scan stitching, timing repair and power recovery leave them alone. The grid, the mix and the check that
+measures both on the final layout are in the floorplan document (Recife-SME floorplan, Spare cells).
+
+A spare flip-flop's clock pin is tied low. A later change that uses it moves its clock pin onto the
+nearest leaf net of the tree by metal. Tying it keeps the spare off the tree, so it draws no clock power,
+adds no unbalanced sink to any branch, and does not stop the tree builder, which refuses a sink that it
+may not touch. The change's own sign-off then times the branch with the extra sink.
+
+The ``REVISION`` field's tie pairs are placed after global placement, each pair beside the gate that
+reads its bit, and fixed. A metal-only change moves a bit's connection from one cell of its
+pair to the other. Neither the tie sharing nor repair touches them.

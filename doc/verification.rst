@@ -236,8 +236,20 @@ their own benches in ``tb/unit/`` and a runner each in ``tests/unit/`` (``tests/
 ``tb/unit/fft64_tb.sv``). A runner builds its unit with Verilator or Icarus and the kit's cell or SRAM
 models, writes its vectors from the reference model where the unit has one, runs a few seeds and ends
 with ``PASS`` or ``FAIL``. ``make unit`` runs all twelve in turn and keeps each log in
-``build/NAME.unit.log``. ``make unit-faults`` runs eight of the runners with one wrong expected value
+``build/NAME.unit.log``. ``make unit-faults`` runs nine of the runners with one wrong expected value
 each and requires every one to fail. Both run in ``make ci``.
+
+A thirteenth runner, ``tests/unit/window_backpressure.sh``, runs the whole block against the model
+with window code 3 under output back-pressure, which the locked top-level bench does not do (its stall
+runs use codes 0 to 2). Its case, ``tests/cases/window_backpressure/``, comes from
+``model/gen_window_backpressure.py``: 28 dwells, 16 of them on code 3 with full-scale tones among them,
+mixed with codes 0 to 2, three drop markers and two configurations applied 25 times. The bench holds
+``m_ready`` low for 4,000 cycles with the input running, then drives random ``s_valid`` gaps and random
+``m_ready`` phases. It checks every word against the model in order, that ``m_valid`` and ``m_data``
+hold until taken, that no more than six complete dwells are inside the block, and that code 3 results
+did wait on ``m_ready``. Seeds 1 to 4 run at 6.667 ns and seeds 5 and 6 at 7.407 ns. Each apply is made
+with the input stopped at a dwell start, so applies that race a dwell boundary, resets while words are
+held, latency and unknown values are left to the top-level bench.
 
 The window bench failed from the ROM trimming of beb3d13 until its vectors were corrected. It fed
 the window unit code 3, which release 1.1 reserved and whose table its ROM did not hold, so the unit
@@ -402,8 +414,8 @@ window, front end and sample port unit runners.
 
 The unit benches of ``apb_regs``, ``config_core`` and ``corner_turn`` also passed on the release 1.1
 RTL, since no event source is left for bit 2 at their level; only the top-level bench shows that
-change. The stall runs still use codes 0 to 2 only, so code 3 is not run under ``m_ready``
-back-pressure. Two further mutant draws (seeds 2 and 3) on the release 1.2 RTL also passed their
+change. The stall runs still use codes 0 to 2 only. From release 1.3 on, the
+``window_backpressure`` unit runner (Unit benches) runs code 3 under ``m_ready`` back-pressure. Two further mutant draws (seeds 2 and 3) on the release 1.2 RTL also passed their
 thresholds, but showed survivors in units the change does not touch (a Booth digit of the whitener
 multiplier, missing resets in ``window``, ``corner_turn``, ``moment`` and ``sync_cell``, clock-gate
 pins, the FFT's counter). They are listed here and were not addressed.

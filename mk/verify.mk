@@ -28,9 +28,11 @@ unit:
 
 # Each runner's fault option makes one expected value wrong. The runner must fail, and the bench
 # must report that value.
-UNIT_FAULT_TARGETS = $(addprefix unit-fault-,moment moment_stream periodogram corner_turn front_end sample_in whitener window)
+UNIT_FAULT_TARGETS = $(addprefix unit-fault-,moment moment_stream periodogram corner_turn front_end sample_in whitener window \
+  window_backpressure)
 UNIT_FAULT_OPTION = --inject-error
-unit-fault-moment unit-fault-moment_stream unit-fault-periodogram: UNIT_FAULT_OPTION = --wrong-expectation
+unit-fault-moment unit-fault-moment_stream unit-fault-periodogram unit-fault-window_backpressure: \
+  UNIT_FAULT_OPTION = --wrong-expectation
 unit-fault-moment: UNIT_FAULT_REPORT = ^FAIL cycle [0-9]+: gate 3 word [0-9a-f]+, expected
 unit-fault-moment_stream: UNIT_FAULT_REPORT = ^FAIL cycle [0-9]+: word [0-9a-f]+, expected
 unit-fault-periodogram: UNIT_FAULT_REPORT = ^FAIL cycle [0-9]+: gate 0 bin [0-9]+ power [0-9a-f]+, expected
@@ -39,6 +41,7 @@ unit-fault-front_end: UNIT_FAULT_REPORT = ^ERROR cycle [0-9]+: dwell [0-9]+ posi
 unit-fault-sample_in: UNIT_FAULT_REPORT = ^ERROR cycle [0-9]+: sample [0-9a-f]+ index [0-9]+, expected
 unit-fault-whitener: UNIT_FAULT_REPORT = ^ERROR cycle [0-9]+: index 38 data [0-9a-f]+, expected dwell 0 index 38
 unit-fault-window: UNIT_FAULT_REPORT = ^ERROR cycle [0-9]+: data [0-9a-f]+ first 0 sub 1, expected
+unit-fault-window_backpressure: UNIT_FAULT_REPORT = ^FAIL cycle [0-9]+: word 10 code 3 data [0-9a-f]+, expected
 UNIT_FAULT_DIR = $(BUILD)/unit_faults
 .PHONY: $(UNIT_FAULT_TARGETS)
 

@@ -39,6 +39,7 @@ module apb_regs
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h534D_4501;
+  localparam logic [7:0]  RELEASE  = 8'h13;
 
   logic        acknowledge_seen;
   logic        core_running;
@@ -65,6 +66,8 @@ module apb_regs
   logic        select_coef;
   logic        select_notch;
   logic        select_noise;
+  logic        select_revision;
+  logic [7:0]  revision;
   logic [3:0]  coef_index;
   logic        mapped;
   logic        config_select;
@@ -137,6 +140,11 @@ module apb_regs
 
   assign respond = started & ~apb_pready;
 
+  // release number, set by metal
+  metal_revision #(.WIDTH(8), .VALUE(RELEASE)) u_revision (
+    .value (revision)
+  );
+
   // decode the address
   assign word_index     = request_address[11:2];
   assign aligned        = request_address[1:0] == 2'b00;
@@ -147,16 +155,18 @@ module apb_regs
   assign select_coef    = aligned & (word_index >= 10'd4) & (word_index <= 10'd13);
   assign select_notch   = aligned & (word_index == 10'd16);
   assign select_noise   = aligned & (word_index == 10'd17);
+  assign select_revision = aligned & (word_index == 10'd20);
   assign coef_index     = word_index[3:0] - 4'd4;
 
   assign mapped = select_id | select_control | select_status | select_counts
-                | select_coef | select_notch | select_noise;
+                | select_coef | select_notch | select_noise | select_revision;
 
   // classify errors
   assign config_select  = select_coef | select_notch | select_noise;
   assign apply_write    = select_control & request_data[0];
   assign write_error    = select_id
                         | select_counts
+                        | select_revision
                         | (config_select & apply_pending)
                         | (apply_write & (apply_pending | core_in_reset));
   assign transfer_error = ~mapped | (request_write & write_error);
@@ -187,6 +197,9 @@ module apb_regs
     end
     if (select_noise) begin
       read_value = noise;
+    end
+    if (select_revision) begin
+      read_value[7:0] = revision;
     end
   end
 

@@ -77,3 +77,21 @@ foreach pair [lsort -real -index 1 $ranked] {
 # the worst core paths in full
 report_checks -path_delay max -path_group clk -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3
+
+# worst setup into and out of each macro, worst hold into it
+set macros [get_cells -hierarchical -filter "ref_name =~ RM_*" *]
+if {[llength $macros] != 6} {
+  utl::error FLW 990 "sram_paths: [llength $macros] SRAM macros found, expected 6"
+}
+foreach macro $macros {
+  set name [get_full_name $macro]
+  set ins [get_pins -of_objects $macro -filter "direction == input"]
+  set outs [get_pins -of_objects $macro -filter "direction == output"]
+  puts "MACRO $name"
+  set in_path [find_timing_paths -to $ins -path_delay max -group_path_count 1]
+  foreach p $in_path { puts "  to inputs: slack [format %.3f [get_property $p slack]] end [get_full_name [get_property $p endpoint]]" }
+  set out_path [find_timing_paths -from $outs -path_delay max -group_path_count 1]
+  foreach p $out_path { puts "  from outputs: slack [format %.3f [get_property $p slack]] end [get_full_name [get_property $p endpoint]]" }
+  set hold_in [find_timing_paths -to $ins -path_delay min -group_path_count 1]
+  foreach p $hold_in { puts "  hold to inputs: slack [format %.3f [get_property $p slack]]" }
+}

@@ -379,6 +379,7 @@ module apb_regs_tb;
     read_expect(12'h008, 32'd0, 1'b0);
     read_value(12'h00C, value);
     check(value == 32'd0 || value[31:16] == value[15:0] + 16'h5A5A, "COUNTS after reset");
+    read_expect(12'h050, 32'h0000_0013, 1'b0);
     check_config_registers();
 
     // read back every configuration register
@@ -393,6 +394,10 @@ module apb_regs_tb;
     write_expect(12'h000, 32'hFFFF_FFFF, 1'b1);
     read_expect(12'h000, 32'h534D_4501, 1'b0);
     write_expect(12'h00C, 32'hFFFF_FFFF, 1'b1);
+    write_expect(12'h050, 32'hFFFF_FFFF, 1'b1);
+    read_expect(12'h050, 32'h0000_0013, 1'b0);
+    write_expect(12'h050, 32'h0000_0000, 1'b1);
+    read_expect(12'h050, 32'h0000_0013, 1'b0);
     write_expect(12'h008, 32'hFFFF_FFF0, 1'b0);
     read_expect(12'h008, 32'd0, 1'b0);
 
@@ -402,15 +407,18 @@ module apb_regs_tb;
       write_expect(12'h011 + 12'(4 * i), 32'h0000_0123, 1'b1);
       read_expect(12'h012 + 12'(4 * i), 32'd0, 1'b1);
     end
-    for (int address = 0; address < 12'h050; address++) begin
+    for (int address = 0; address < 12'h058; address++) begin
       if (address[1:0] != 2'b00 || address == 12'h038 || address == 12'h03C
-          || address == 12'h048 || address == 12'h04C) begin
+          || address == 12'h048 || address == 12'h04C || address == 12'h054) begin
         read_expect(12'(address), 32'd0, 1'b1);
         write_expect(12'(address), $random(seed), 1'b1);
       end
     end
     repeat (20) begin
-      value = 12'h050 + ($random(seed) & 12'hFAF);
+      // draw again on REVISION, the one register at or above 0x050
+      do begin
+        value = 12'h050 + ($random(seed) & 12'hFAF);
+      end while (value[11:0] == 12'h050);
       read_expect(value[11:0], 32'd0, 1'b1);
       write_expect(value[11:0], $random(seed), 1'b1);
     end
@@ -436,6 +444,8 @@ module apb_regs_tb;
     write_expect(12'h008, 32'h0000_0006, 1'b0);
     write_expect(12'h000, 32'd0, 1'b1);
     write_expect(12'h00C, 32'd0, 1'b1);
+    write_expect(12'h050, 32'd0, 1'b1);
+    read_expect(12'h050, 32'h0000_0013, 1'b0);
     read_expect(12'h03C, 32'd0, 1'b1);
     acknowledge_hold = 1'b0;
     wait_not_pending();
@@ -579,6 +589,7 @@ module apb_regs_tb;
     #1;
     model_reset();
     read_expect(12'h008, 32'h0000_0000, 1'b0);
+    read_expect(12'h050, 32'h0000_0013, 1'b0);
     check_config_registers();
     check(apply_request === 1'b0, "apply_request kept through an APB reset");
     acknowledge_hold = 1'b0;

@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 echo "apb_regs: compiling in $out"
 build_step "$out/compile.log" "(compile)" iverilog -g2012 -o "$out/apb_regs_tb.vvp" -s apb_regs_tb \
-  rtl/recife_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/apb_regs.sv \
+  rtl/recife_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/metal_revision.sv rtl/apb_regs.sv \
   tb/unit/apb_regs_tb.sv \
   "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"
 

@@ -1,0 +1,76 @@
+Trial at 150 MHz
+================
+
+Release 1.2's RTL (the fold of commit 2ce28b2, before the ``REVISION`` register) was synthesized and
+placed at 6.667 ns with the release 1.1 flow unchanged apart from the period: ABC aims at 6,667 ps,
+and the flow's constraints are the 150 MHz functional SDC with scan flip-flops, the clock gates, 5% OCV
+derates and 0.22 ns setup uncertainty. ``make place`` and ``make timing-place`` ran on seven pinned
+threads in a copy of the tree with a build folder of its own (run ``trial_150_place``). Synthesis took
+1 min 16 s, global placement 3 min 14 s and the resize stage with its repair 4 min 4 s.
+
+The placed timing by unit, at the slow corner with ideal clocks and placement parasitics
+(``unit_timing.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Worst slack (ns)
+     - Failing endpoints
+     - Worst path
+   * - ``u_whitener``
+     - -0.042
+     - 8
+     - ``issue_valid`` to a multiplier's partial-product row register (``lane_gen[2].multiplier.sum_row[15]``)
+   * - ``u_moment``
+     - -0.038
+     - 5
+     - ``filtered_distance[2]`` to ``second_sum[13]``
+   * - ``u_moment_stream``
+     - -0.015
+     - 2
+     - ``m_ready`` (3.3 ns input budget) to the output register ``m_data[9]``
+   * - ``u_periodogram``
+     - +0.045
+     - 0
+     - read register to ``write_data[20]``
+   * - ``u_config``, ``u_sample_in``
+     - +0.052, +0.182
+     - 0
+     - dwell count to the working coefficients and the dwell tag
+   * - ``u_fft``, ``u_corner_turn``, ``u_window``
+     - +0.431, +0.717, +1.236
+     - 0
+     -
+   * - ports, clock control, resets, APB
+     - +1.873 and more
+     - 0
+     -
+
+The stage ended at -0.049 ns worst and -0.243 ns total after its repair, with 57,038 standard cells
+and 794,722 µm² of them, against -0.114 ns, 55,956 cells and 782,616 µm² for release 1.1 at 7.407 ns.
+Every miss is under 1% of the period and lies in a path that the later stages repair (the flow's
+margins put sign-off about 0.26 ns above the placement figure), so the report asks for no RTL change.
+No pipeline register, split adder or registered port was added, and the latency stays 488 cycles at
+worst with one gate every 256 cycles.
+
+The SRAM paths with ideal clocks (the SRAM part of ``make timing-place``, run again on the same database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Read data to read register (ns)
+     - Registers to macro inputs (ns)
+   * - corner turn, two single-port
+     - +0.717
+     - +5.195 and +5.364
+   * - FFT delay lines, two dual-port
+     - +0.585
+     - +3.584 and +4.033
+   * - periodogram banks, two dual-port
+     - +0.585
+     - +2.857 and +3.744
+
+The read paths keep 0.585 ns before any clock lead, and the inputs have at least 2.86 ns to give, so
+the release 1.1 lead budget (0.6 ns at the slow corner, 0.2 ns at every corner) holds at 6.667 ns.
