@@ -44,7 +44,7 @@
     {
       "port": "clk",
       "period_ns": 6.667,
-      "target_ns": 6.667
+      "target_ns": 7.407
     },
     {
       "port": "apb_pclk",

@@ -206,3 +206,70 @@ ran on the ECO layout through that commit's ``window-`` targets.
        fourth table is recorded as a change to the requirements' three. From release 1.3 on, the
        ``REVISION`` register tells releases apart (Recife-SME interface, Release number).
      - documents only (integration notes, README)
+
+Release 1.3
+-----------
+
+The release 1.3 plan (specification, section Release 1.3: 150 MHz grade) was reviewed in the same way
+before RTL freeze, by a reviewer who had no part in it and was given the requirements and the release's
+targets. The reviewer worked the cases on the trial's databases (run record "Trial at 150 MHz") and
+on small runs of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``design.json`` gave ``clk`` a target of 6.667 ns, and the 135 MHz configuration's functional
+       constraints run it at 7.407 ns. ``signoff run signoff/recife_sme.toml --early`` on the trial's
+       placement failed ``sdc`` (``target/clk: 7.407 ns (at most 6.667)``) whatever the layout, and CI
+       ran only ``lock,design`` on that configuration.
+     - high
+     - ``target_ns`` is the 135 MHz period, which both grades meet, and ``period_ns`` stays 6.667 ns
+       for the testbench. Each grade's limits bind its own period. ``make early`` runs both
+       configurations.
+     - ``make early`` in ``make ci`` (both grades' ``sdc`` on the placed layout), and the 135 MHz line
+       of ``make signoff``
+   * - G2
+     - The flow's floorplan step runs the kit's tie repair before any project hook. Run on a synthesis
+       of ``metal_revision`` at 0x13, it deleted all 16 ``tie_high`` and ``tie_low`` cells, keep
+       attribute and all, and put 8 unnamed ties in their place. ``REVISION`` still reads 0x13, so
+       ``equiv`` and ``rtl`` pass, but no cell is left to rewire.
+     - medium
+     - The 16 cells and their nets are set dont-touch before the floorplan's tie repair, the project's
+       tie sharing skips dont-touch ties, and each pair is placed and fixed beside its reader.
+     - the spare-cell check on the final layout (all 16 cells under their names, each pair adjacent,
+       exactly one of each pair loaded), with a fault case built without the protection
+   * - G3
+     - The stage margins in the flow settings are release 1.1's at 7.407 ns. The trial's synthesis
+       reads -2.128 ns at 6.667 ns by the stage-margin method, so with the -1.18 ns margin synthesis
+       sits 0.948 ns below zero, and the stage check fails on any run that signs off with
+       non-negative slack.
+     - medium
+     - All four margins are derived again at 6.667 ns from release 1.3's first clean run, against the
+       150 MHz configuration's slow-corner setup slack (the 135 MHz one reads about 0.74 ns more), and
+       judged again on the release run.
+     - ``make stage-margins`` and ``make rc-correlation`` on the release 1.3 run, with
+       ``make correlation-faults``
+   * - G4
+     - The plan did not say how the 150 µm to a spare group is measured. A 9 by 6 grid covers an open
+       core to 141 µm in a straight line, but with grid points that fall on a macro moved to the nearest
+       row, the middle of the corner-turn channel (384, 616) µm is 187 µm from any group.
+     - low
+     - The distance is a straight line from a point of the rows to the nearest cell of a group. The
+       grid's points are moved onto rows, and a group is added wherever a point of the rows is still
+       farther than 150 µm, as in the corner-turn channel. The floorplan document gives the grid.
+     - the spare-cell check on the final layout (every row sampled on a fine raster), with a fault case
+       that removes one group
+   * - G5
+     - The hand-off views held one functional constraints file, at 6.667 ns, so the 135 MHz chip had no
+       constraints view at its own period.
+     - low
+     - ``make views`` also writes ``recife_sme_func_135.sdc`` from the 135 MHz constraints, and the
+       integration notes say which view each grade uses.
+     - ``make views-check`` (the 135 MHz view's clocks at 7.407 ns and its slack against the source)

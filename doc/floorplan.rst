@@ -315,8 +315,8 @@ and it does not balance listed nets against each other. The tree has 4x leaves o
 (Liberty's fanout limit binds the tree too), 8x buffers every 200 µm above them, 16x roots and no
 dummy loads. Its buffers are placed where the tree wants them and legalized afterwards, because
 steering them round the SRAMs sent one branch on a 650 µm detour. The tree builder also moves each
-root part of the way toward its own registers. The plan gives the structure and its budgets
-(Clock tree and gating).
+gate and the free-running root to the centre of the bounding box of its sinks. The plan gives the
+structure, the reason the move is kept and the budgets (Clock tree and gating).
 
 After the tree, ``flow/scripts/post_cts.tcl`` reads the constraints again with the tree built, so
 that the port budgets count from the mean clock arrival, and repairs setup and then hold at the slow

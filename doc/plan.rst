@@ -791,10 +791,16 @@ reaches (914, 650 µm in release 1.1, found by query before the tree is built). 
 are moved there, and the free-running registers are rooted there on a 2x buffer. Each root drives
 one 8x buffer, so that a free-running branch starts exactly as a gated one does. The clock port
 drives an 8x buffer and a 16x root, and a short tree of its own takes the port on the north edge to
-the four roots. The tree builder then moves each root part of the way toward its own registers: in
+the four roots. The tree builder then moves each gate and the free-running root to the centre of the
+bounding box of its own sinks, so that the gate's output wire to the top of its H-tree stays short. In
 release 1.1 the FFT, front-end and spectrum gates ended at (711, 627), (759, 798) and (1,360, 620) µm
-and the free-running root at (879, 801) µm. The branches were balanced as built, so the plan keeps
-those places rather than forcing the roots back.
+and the free-running root at (879, 801) µm. The release 1.3 trial traced this (run record "Trial at
+150 MHz"): each root ended within one row of its sinks' bounding-box centre, whatever its start. The
+plan keeps the move. A gate has the kit's only clock-gate drive strength, 1, and drives one buffer
+beside it, so a long wire from the common centre to each branch would cost slew and delay at the weakest
+point of the tree. The port's own tree reaches the four moved roots, and the post-tree hook balances
+the branches' mean arrivals to the 0.08 ns budget. The pre-tree move to the common centre has no lasting
+effect on where the roots end, and stays in the flow as release 1.1 had it.
 
 Below each root the tree builder makes an H-tree over that branch's registers:
 
@@ -1096,11 +1102,18 @@ Tree structure). The tree builder moves some roots from where the pre-tree hook 
 1.1 left untraced. Release 1.3 traces it on its own run (run record "Release 1.3"), and keeps or fixes
 it with the reason.
 
+Each stage's setup estimate is held against the 150 MHz configuration's slow-corner slack, since the
+135 MHz one reads about 0.74 ns more. Release 1.1's stage margins do not hold at 6.667 ns: the trial's
+synthesis reads -2.128 ns by the stage-margin method (design review, G3). All four margins are derived
+again from release 1.3's first clean run and judged again on its release run.
+
 Spare cells and revision
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Spare-cell groups stand on a regular grid over the standard-cell rows, so that a later metal-only change
-finds a group within 150 µm of any point of the rows. Each group holds the same mix of cells that late
+finds a group within 150 µm of any point of the rows, measured in a straight line to the nearest cell of
+a group. Grid points that fall on a macro or a keep-out move onto the nearest row, and a group is added
+wherever a point of the rows is still farther away, as in the corner-turn channel (design review, G4). Each group holds the same mix of cells that late
 logic fixes most often need: two-input NAND and NOR gates, an inverter, an AND-OR, a 2-to-1 multiplexer,
 a buffer and a flip-flop with reset, with a tie cell that holds their inputs. The groups add about 1% to
 the block's cells. They are placed and fixed before global placement, their outputs are left open, and
@@ -1112,6 +1125,8 @@ nearest leaf net of the tree by metal. Tying it keeps the spare off the tree, so
 adds no unbalanced sink to any branch, and does not stop the tree builder, which refuses a sink that it
 may not touch. The change's own sign-off then times the branch with the extra sink.
 
-The ``REVISION`` field's tie pairs are placed after global placement, each pair beside the gate that
-reads its bit, and fixed. A metal-only change moves a bit's connection from one cell of its
-pair to the other. Neither the tie sharing nor repair touches them.
+The ``REVISION`` field's 16 tie cells and their nets are set dont-touch before the floorplan's tie
+repair, which would otherwise replace them with unnamed ties (design review, G2). The pairs are placed
+after global placement, each beside the gate that reads its bit, and fixed. A metal-only change moves a
+bit's connection from one cell of its pair to the other. Neither the tie sharing nor repair touches
+them.

@@ -76,9 +76,10 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
 	signoff run $(SIGNOFF_CONFIG_135) --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci_135
 
-# constraints and taps on the placed database
+# constraints and taps on the placed database, for both grades
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG_135) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early_135
 
 ci: $(BUILD)
 	$(MAKE) cases-check

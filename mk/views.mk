@@ -34,7 +34,7 @@ views: $(FINAL_ODB) $(FINAL_GDS)
 	  grep -q "^views: wrote" $(VIEWS)/logs/model_$$corner.log || { tail -20 $(VIEWS)/logs/model_$$corner.log; failed=1; }; \
 	done; \
 	exit $$failed
-	@for mode in func shift; do \
+	@for mode in func func_135 shift; do \
 	  echo "views: constraints of $$mode"; \
 	  VIEWS_STEP=constraints VIEWS_MODE=$$mode $(VIEWS_SESSION) > $(VIEWS)/logs/constraints_$$mode.log 2>&1 & \
 	  sessions="$$sessions $$!"; \
@@ -43,7 +43,7 @@ views: $(FINAL_ODB) $(FINAL_GDS)
 	VIEWS_STEP=abstract $(VIEWS_SESSION) > $(VIEWS)/logs/abstract.log 2>&1 & \
 	sessions="$$sessions $$!"; \
 	failed=0; for session in $$sessions; do wait $$session || failed=1; done; \
-	for log in constraints_func constraints_shift abstract; do \
+	for log in constraints_func constraints_func_135 constraints_shift abstract; do \
 	  grep -q "^views: wrote" $(VIEWS)/logs/$$log.log || { tail -20 $(VIEWS)/logs/$$log.log; failed=1; }; \
 	done; \
 	exit $$failed

@@ -74,3 +74,43 @@ The SRAM paths with ideal clocks (the SRAM part of ``make timing-place``, run ag
 
 The read paths keep 0.585 ns before any clock lead, and the inputs have at least 2.86 ns to give, so
 the release 1.1 lead budget (0.6 ns at the slow corner, 0.2 ns at every corner) holds at 6.667 ns.
+
+The tree stage of the same copy (``make gds``, seven threads) traced why the tree builder moves the
+roots, which release 1.1 left open. ``flow/scripts/clock_roots.tcl`` placed the three gates and the
+free-running root beside the registers' centre, (908.2, 647.9) µm. After the tree, each sat at the
+centre of the bounding box of its own sinks on the placed database, within one row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root
+     - Sinks
+     - Bounding-box centre of the sinks (µm)
+     - After the tree (µm)
+   * - ``gate_fft``
+     - 1,465
+     - (698.4, 627.5)
+     - (698.4, 635.0)
+   * - ``gate_front``
+     - 1,183
+     - (752.2, 808.9)
+     - (752.2, 812.7)
+   * - ``gate_spectrum``
+     - 1,259
+     - (1,389.8, 627.5)
+     - (1,387.2, 631.3)
+   * - ``gate_apb``
+     - 236
+     - (922.6, 1,035.7)
+     - (922.6, 1,031.9)
+   * - free-running root
+     - 792
+     - (878.4, 812.7)
+     - (878.4, 808.9)
+
+The tree builder moves each clock gate, and the 2x buffer that roots the free-running registers, to
+the centre of its output net's box, and the legalization after the tree moves it by up to a row. The
+positions were read from the trial's ``3_place.odb`` and ``4_1_cts.odb``, not traced inside the tool. The plan keeps that (Recife-SME
+specification, Tree structure). The post-tree hook then balanced the four branch means to 2.367 to
+2.384 ns at the slow corner, each SRAM led its read registers by 0.649 to 0.789 ns, and the stage
+ended at +0.002 ns setup (with the 0.05 ns margin) and +0.049 ns hold.

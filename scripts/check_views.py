@@ -20,7 +20,7 @@ MACROS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CLOCKS = ["clk", "apb_pclk"]
 TIMING_COMMANDS = {"create_clock", "set_input_delay", "set_output_delay", "set_max_delay", "set_case_analysis"}
-MODES = {"func": {"clk": 6.667, "apb_pclk": 20.0}, "shift": {"clk": 40.0, "apb_pclk": 40.0}}
+MODES = {"func": {"clk": 6.667, "apb_pclk": 20.0}, "func_135": {"clk": 7.407, "apb_pclk": 20.0}, "shift": {"clk": 40.0, "apb_pclk": 40.0}}
 
 # The model is compared with the block's own timing at the model's conditions, so only the
 # Liberty file's five digits and the linear interpolation of the output tables can part them.
