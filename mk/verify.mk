@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/recife_sme_150.toml
 SIGNOFF_CORES ?= 7
 UNIT_RUNNERS = $(filter-out tests/unit/common.sh,$(sort $(wildcard tests/unit/*.sh)))
 
-.PHONY: cases cases-check model-check unit unit-faults xcheck whitener-regression bench signoff-ci early ci faults
+.PHONY: cases cases-check model-check unit unit-faults xcheck whitener-regression bench signoff-ci early ci ci-sources ci-flow faults
 
 # test cases from the reference model
 cases:
@@ -81,13 +81,20 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
 	signoff run $(SIGNOFF_CONFIG_135) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early_135
 
+# The source checks and the flow's checks share no file, so CI runs the two lines side by side. Each
+# line's output is shown when the line ends.
 ci: $(BUILD)
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-sources ci-flow
+
+ci-sources:
 	$(MAKE) cases-check
 	$(MAKE) model-check
 	$(MAKE) xcheck
 	$(MAKE) unit
 	$(MAKE) unit-faults
 	$(MAKE) signoff-ci
+
+ci-flow:
 	$(MAKE) flow-ci
 	$(MAKE) flow-ci-faults
 	$(MAKE) place
