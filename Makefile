@@ -4,13 +4,14 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD = $(ROOT)/build
 
 # Flow settings. The flow repeats a layout exactly only at the same thread count, so the defaults
-# are the seven threads that release 1.0 was built with.
+# are the seven threads that release 1.0 was built with. The flow's own make runs one job at a time,
+# also under make -j, since its stages are not written for parallel jobs.
 NUM_CORES ?= 7
 FLOW_CPUS ?= 0-6
 FLOW_VARIANT ?= base
 FLOW_WORK = $(BUILD)/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/recife_sme/$(FLOW_VARIANT)
-ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
   FLOW_VARIANT=$(FLOW_VARIANT)
 
