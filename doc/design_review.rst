@@ -261,9 +261,11 @@ on small runs of its own.
        core to 141 µm in a straight line, but with grid points that fall on a macro moved to the nearest
        row, the middle of the corner-turn channel (384, 616) µm is 187 µm from any group.
      - low
-     - The distance is a straight line from a point of the rows to the nearest cell of a group. The
-       grid's points are moved onto rows, and a group is added wherever a point of the rows is still
-       farther than 150 µm, as in the corner-turn channel. The floorplan document gives the grid.
+     - The distance is a straight line from a point of the rows to the centre of a group, which is
+       stricter than to its nearest cell. A 9 by 7 grid of 192.96 by 176.04 µm cells leaves 131 µm at
+       most, grid points on a macro move to the nearest free sites, and two groups stand in the
+       corner-turn channel, whose middle is then 85 µm from a group. The floorplan document gives the
+       grid (Spare cells).
      - the spare-cell check on the final layout (every row sampled on a fine raster), with a fault case
        that removes one group
    * - G5

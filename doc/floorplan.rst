@@ -401,6 +401,182 @@ against 0.693 ns at the tree stage. When a lead is under 0.62 ns, the stage trie
 (4x, 8x, 16x) of the buffers on that macro's own clock branch and keeps the sizes that give the
 most lead; there, an 8x buffer at the pin and a 16x repeater gave 0.667 ns once routed again.
 
+Spare cells
+-----------
+
+The base layout carries 63 groups of spare cells and the tie cells of the ``REVISION`` field, so that
+a later change that needs a few gates, a flip-flop or a new release number can be made in the metal
+layers alone. ``flow/scripts/spares.tcl`` places the groups before global placement, right after the
+read registers are anchored (it sources ``flow/scripts/anchors.tcl`` first), so that the groups take
+the free sites around those registers.
+
+Grid
+~~~~
+
+The groups stand on a grid of 9 columns by 7 rows over the core. Each group is centred on the middle
+of its grid cell of 192.96 by 176.04 µm, so a point of the rows lies at most half a cell's diagonal,
+131 µm, from a grid point. That leaves 19 µm under the 150 µm limit for the groups that the macros
+push aside. A grid point that falls on a macro or inside its hard keep-out moves to the nearest spot
+where the whole group fits on free sites. Sixteen groups move this way, by 50 to 63 µm. Those of the
+first and last grid rows in columns 0 to 2 and 6 to 8 go to the band's outer rows, and those of
+columns 3 and 5 go into the strip channels, where the groups of column 4 already stand. Each strip
+channel therefore holds three groups, about 1% of its area. Two groups (columns 1 and 2 of the middle
+grid row) lie in the corner-turn channel.
+
+The distance is counted in a straight line to the centre of a group's bounding box, which is
+stricter than the distance to its nearest cell. No point is farther than 150 µm, so no group is added
+off the grid. The middle of the corner-turn channel, (384, 616) µm, lies 85 µm from the group of
+column 1.
+
+Mix
+~~~
+
+Every group holds the same cells, packed from the west into two abutting rows 21.12 µm wide, with the
+flip-flop first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Name
+     - Use
+   * - ``sg13g2_nand2_1``
+     - 2
+     - ``nand2_0``, ``nand2_1``
+     - two-input gates, and with an inverter AND and OR
+   * - ``sg13g2_nor2_1``
+     - 2
+     - ``nor2_0``, ``nor2_1``
+     - two-input gates of the other polarity
+   * - ``sg13g2_inv_1``
+     - 2
+     - ``inv_0``, ``inv_1``
+     - inversion, and a NAND or NOR turned into AND or OR
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - ``a21oi_0``
+     - an AND-OR in one cell, for a gated or qualified term
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``mux2_0``
+     - a select or a hold
+   * - ``sg13g2_buf_2``
+     - 1
+     - ``buf_0``
+     - splitting a load or repairing a slow net
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - ``flop_0``
+     - a new register with reset
+   * - ``sg13g2_tielo``
+     - 3
+     - ``tie_0`` to ``tie_2``
+     - hold the 20 inputs low, eight to a cell (Liberty's fanout limit)
+
+An instance is named ``spare_<column>_<row>_<name>`` (for example ``spare_4_3_mux2_0``), and a tie
+net ``spare_<column>_<row>_low_<index>``. Column 0 is the west column and row 0 the south row.
+Every input of a group hangs on one of its own tie cells, and every output is left open. The cells
+are FIRM (FIXED in DEF) and dont_touch, and so are their tie nets, so that repair never buffers
+them. The flip-flop is a plain ``sg13g2_dfrbp_1`` without scan pins, so ``flow/scripts/stitch.tcl``
+never takes it into a chain. The tie sharing (``flow/scripts/ties.tcl``) and the post-tree hook's
+removal of unloaded buffers pass over dont_touch cells, and ``repair_design``, ``repair_timing``
+and power recovery leave them alone.
+
+On the placed database of the release 1.3 flow (``3_5_place_dp.odb``, ``make place`` at four
+threads), the groups hold 630 spare cells and 189 tie cells, 1.09% of the 57,547 placed standard
+cells with the ties left out, and about 9,500 µm² of cell area. No row point lies farther than
+130.9 µm from a group centre.
+
+Note that ``global_connect`` passes over dont_touch cells (ODB-0383), so the hook connects the
+supplies before it marks the groups dont_touch.
+
+Spare flip-flop clock
+~~~~~~~~~~~~~~~~~~~~~
+
+A spare flip-flop's clock pin is tied low by its group's tie cell, together with its data and reset
+inputs, so it is held in reset and is no clock sink. It therefore draws no clock power, adds no
+unbalanced sink to a branch, and cannot stop the tree builder, which refuses a dont_touch sink
+(ODB-0370). OpenSTA lists the 63 clock pins as unclocked register pins. ``make flow-ci`` lets that
+warning through only when every pin that it lists is such a spare flip-flop's clock pin on a tie cell.
+
+A change that uses the flip-flop moves its clock pin by metal onto the nearest leaf net of the branch
+that the new logic belongs to, and its own sign-off then times that branch with the extra sink. A
+leaf buffer drives at most eight sinks (Liberty's fanout limit), so the change takes a leaf that has
+room. On release 1.2's final layout, 444 of the 811 leaf buffers had fewer than eight sinks, and from
+each spare group's centre of this grid the nearest of them was 26 µm away at the median and 103 µm
+at most. The free-running branch of ``clk`` has few leaves, and there the nearest leaf with room was
+199 µm away at the median and 536 µm at most, so a change on that branch may need a long route. The
+figures for release 1.3 follow from its own tree, which was not built when this was written.
+
+Revision ties
+~~~~~~~~~~~~~
+
+Each bit of ``REVISION.RELEASE`` has a ``sg13g2_tiehi`` and a ``sg13g2_tielo`` under
+``u_apb_regs.u_revision`` (``bit_cell[N].tie_high`` and ``bit_cell[N].tie_low``), and the bit reads
+the one that the RTL wires (Recife-SME interface, Release number). Synthesis keeps all 16 cells.
+``flow/scripts/revision_keep.tcl`` marks them dont_touch in the synthesized database, because the
+floorplan step's dead-logic removal and its tie fanout repair would otherwise delete the unused cell
+of each pair and replace the wired one with a new cell.
+
+After global placement, ``flow/scripts/revision_place.tcl`` puts each pair side by side on the free
+sites nearest the gate that reads the bit, fixes it, connects its supplies and marks its nets
+dont_touch, and then sources ``flow/scripts/stitch.tcl``. The nets are protected only then, because
+the floorplan step's buffer removal keeps the synthesis buffer after a dont_touch tie net. The wired
+cell drives that one gate input and the other cell's output is open. On the placed database the eight pairs abut, each load lies within 6.7 µm of its tie cell,
+and the wiring reads 0x13.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change runs on the routed database as the ECO scripts do (Recife-SME late changes,
+Writing the ECO script). For each spare cell that you use, lift dont_touch from the cell and from
+its tie net first, since OpenROAD refuses to reconnect a dont_touch cell (ODB-0369). Disconnect its
+inputs from the tie net and connect them and its output to the logic, and leave the other cells of
+the group tied. For a spare flip-flop, connect its clock pin to the leaf net as above and its reset
+pin to the reset of that domain. To change a revision bit, move the load pin from the wired cell's
+net onto a new net on the other cell's output. Then destroy the wires of every net whose pins
+changed, route incrementally, and set dont_touch again on what you left unused. No cell moves, so
+the base layers stay as they are.
+
+Check
+~~~~~
+
+``make spare-check`` runs ``scripts/spare_check.tcl`` on the final layout and prints one line a
+check. It exits nonzero on any miss, or when it cannot read the database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - ``groups``
+     - all 63 groups of the 9 by 7 grid are present, and no spare cell is misnamed
+   * - ``mix``
+     - every group holds exactly the cells of the mix above
+   * - ``share``
+     - the spare cells, ties left out, are 0.8% to 1.5% of the placed standard cells
+   * - ``fixed``
+     - every spare and group tie cell is FIRM or LOCKED and dont_touch
+   * - ``inputs_tied``, ``outputs_open``, ``group_ties``
+     - every input is on a tie cell of its own group, no output has a load, and no tie cell holds more
+       than eight pins or a pin outside its group
+   * - ``off_chains``
+     - one spare flip-flop a group, none with scan pins
+   * - ``distance``
+     - no point of the rows outside the macros and hard keep-outs, sampled every 5 µm along each row,
+       lies farther than 150 µm from a group centre
+   * - ``revision_pairs``
+     - each bit's two cells are fixed, dont_touch, in one row and at most four sites apart
+   * - ``revision_wiring``
+     - exactly one cell of each pair drives exactly one load, within 50 µm, and the other is open
+
+``make spare-check-fault`` makes two damaged copies of the database with
+``tests/cases/spare_fault.tcl``. One lacks the group at column 4, row 3, and the check must fail
+``groups`` on it. The other lacks the unused tie cell of revision bit 3, as the floorplan step left
+the field before its cells were protected, and the check must fail ``revision_pairs``. On the placed
+database the first copy also failed ``distance`` (176.5 µm).
+
 Checks
 ------
 

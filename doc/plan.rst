@@ -1111,12 +1111,13 @@ Spare cells and revision
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Spare-cell groups stand on a regular grid over the standard-cell rows, so that a later metal-only change
-finds a group within 150 µm of any point of the rows, measured in a straight line to the nearest cell of
-a group. Grid points that fall on a macro or a keep-out move onto the nearest row, and a group is added
-wherever a point of the rows is still farther away, as in the corner-turn channel (design review, G4). Each group holds the same mix of cells that late
+finds a group within 150 µm of any point of the rows, measured in a straight line to the centre of a
+group, which is stricter than to its nearest cell. Grid points that fall on a macro or a keep-out move
+to the nearest free sites, and a group would be added wherever a point of the rows were still farther
+away; the corner-turn channel gets two groups of the grid (design review, G4). Each group holds the same mix of cells that late
 logic fixes most often need: two-input NAND and NOR gates, an inverter, an AND-OR, a 2-to-1 multiplexer,
-a buffer and a flip-flop with reset, with a tie cell that holds their inputs. The groups add about 1% to
-the block's cells. They are placed and fixed before global placement, their outputs are left open, and
+a buffer and a flip-flop with reset, with three tie cells that hold their inputs, eight to a cell. The
+groups add about 1% to the block's cells. They are placed and fixed before global placement, their outputs are left open, and
 scan stitching, timing repair and power recovery leave them alone. The grid, the mix and the check that
 measures both on the final layout are in the floorplan document (Recife-SME floorplan, Spare cells).
 

@@ -56,6 +56,10 @@ export REMOVE_ABC_BUFFERS = 1
 # Booth multipliers; ABC runs once, on the mapped netlist, not inside synth as well.
 export SYNTH_ARGS = -booth -noabc
 
+# The metal revision field's tie cells become dont_touch in the synthesized database, before the
+# floorplan step can remove or replace them.
+export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/revision_keep.tcl
+
 # ---------------------------------------------------------
 #  Floorplan
 # ---------------------------------------------------------
@@ -89,9 +93,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Read registers and the corner-turn control start at the SRAM pins, fixed while the rest
-# is placed around them.
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/anchors.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/stitch.tcl
+# is placed around them. The spare cell groups are fixed after them
+# (spares.tcl sources anchors.tcl first).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+
+# After global placement each revision bit's pair of tie cells is fixed beside its load, and the
+# scan chains and tie cells follow (revision_place.tcl sources stitch.tcl).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/revision_place.tcl
 
 # The scan stitch hook also shares the tie cells, up to eight pins each. The place stage clears
 # the platform's tie settings, so they pass under names of their own.

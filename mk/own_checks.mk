@@ -19,12 +19,12 @@ OWN_DEF ?= $(firstword $(wildcard $(OWN_SIGNOFF)/layout/final.def) $(OWN_RESULTS
 OWN_CURRENTS ?= $(OWN_SIGNOFF)/ir/VDD.current.csv $(OWN_SIGNOFF)/ir/VSS.current.csv
 OWN_IDLE_SPEF ?= $(OWN_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 
-.PHONY: own-checks scan-shift idle-power clock-slew tm2-spacing current-density
-OWN_FAULTS = scan-shift-fault idle-power-fault clock-slew-fault tm2-spacing-fault current-density-fault
+.PHONY: own-checks scan-shift idle-power clock-slew tm2-spacing current-density spare-check
+OWN_FAULTS = scan-shift-fault idle-power-fault clock-slew-fault tm2-spacing-fault current-density-fault spare-check-fault
 .PHONY: own-checks-faults $(OWN_FAULTS)
 
 # every own check
-own-checks: scan-shift idle-power clock-slew tm2-spacing current-density
+own-checks: scan-shift idle-power clock-slew tm2-spacing current-density spare-check
 
 # scan shift through every chain of the final netlist
 scan-shift: $(OWN_NETLIST) $(OWN_CHAINS)
@@ -46,6 +46,10 @@ tm2-spacing: $(OWN_GDS)
 # grid current density from the sign-off run's currents
 current-density: $(OWN_CURRENTS) $(OWN_DEF)
 	python3 $(OWN_ROOT)/scripts/current_density.py $(OWN_CURRENTS) --def $(OWN_DEF)
+
+# spare cell groups and revision ties on the final layout
+spare-check: $(OWN_ODB)
+	SPARE_CHECK_ODB=$(OWN_ODB) openroad -no_init -no_splash -exit $(OWN_ROOT)/scripts/spare_check.tcl
 
 # Each check must fail on its fault case.
 own-checks-faults: $(OWN_FAULTS)
@@ -92,3 +96,16 @@ current-density-fault:
 	  --def $(OWN_ROOT)/tests/cases/current_density_fault/grid.def > $(OWN_OUT)/current_density_fault.log 2>&1
 	grep -q "2 segments over their limit" $(OWN_OUT)/current_density_fault.log
 	@echo "current_density: fault caught"
+
+# one spare group removed, and one revision tie cell removed
+spare-check-fault: $(OWN_ODB)
+	mkdir -p $(OWN_OUT)/spare_check_fault
+	for fault in group:groups revision:revision_pairs; do \
+	  name=$${fault%%:*}; check=$${fault##*:}; \
+	  SPARE_FAULT=$$name SPARE_FAULT_ODB_IN=$(OWN_ODB) SPARE_FAULT_ODB_OUT=$(OWN_OUT)/spare_check_fault/$$name.odb \
+	    openroad -no_init -no_splash -exit $(OWN_ROOT)/tests/cases/spare_fault.tcl || exit 1; \
+	  ! env SPARE_CHECK_ODB=$(OWN_OUT)/spare_check_fault/$$name.odb openroad -no_init -no_splash -exit \
+	    $(OWN_ROOT)/scripts/spare_check.tcl > $(OWN_OUT)/spare_check_fault/$$name.log 2>&1 || exit 1; \
+	  grep -q "CHECK $$check: FAIL" $(OWN_OUT)/spare_check_fault/$$name.log || { echo "spare_check: $$name fault missed"; exit 1; }; \
+	  echo "spare_check: $$name fault caught by $$check"; \
+	done

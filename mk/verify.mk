@@ -101,8 +101,10 @@ ci-flow:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-faults
+	$(MAKE) spare-check OWN_ODB=$(PLACED_ODB)
+	$(MAKE) spare-check-fault OWN_ODB=$(PLACED_ODB)
 
-# Every fault target. The five own-check faults run one by one, so that each is listed if it fails.
+# Every fault target. The six own-check faults run one by one, so that each is listed if it fails.
 FAULT_TARGETS = flow-ci-faults check-floorplan-faults $(OWN_FAULTS) clock-balance-fault correlation-faults \
   net-correlation-fault cell-breakdown-fault views-check-faults unit-faults
 

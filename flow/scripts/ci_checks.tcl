@@ -42,6 +42,32 @@ set setup_log [sta::redirect_string_end]
 puts $setup_log
 set setup_warnings [regexp -all -line {(?i)^.*warning.*$} $setup_log]
 
+# A spare flop holds its clock pin on its group's tie cell until a metal-only change clocks it,
+# so OpenSTA lists it as unclocked. The warning passes only when every pin that it lists is such
+# a flop's clock pin.
+if {[regexp {There (?:is|are) ([0-9]+) unclocked register/latch pins?} $setup_log -> unclocked]} {
+  set held 0
+  foreach line [split $setup_log \n] {
+    if {![regexp {^\s+(spare_[0-9]+_[0-9]+_flop_[0-9]+)/CLK$} $line -> name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+    if {$net eq "NULL" || ![$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        incr held
+      }
+    }
+  }
+  if {$held == $unclocked} {
+    incr setup_warnings -1
+    puts "ci: $held spare flops with their clock pin on a tie cell"
+  }
+}
+
 # An input without an input delay must be an asynchronous one, bounded by set_max_delay.
 sta::redirect_string_begin
 check_setup -verbose -no_input_delay

@@ -215,13 +215,13 @@ foreach inst [$block getInsts] {
   }
 }
 # Remove the macro subtrees that the tree builder made and the macros have left: buffers whose
-# output reaches nothing, taken from the leaves up.
+# output reaches nothing, taken from the leaves up. The spare buffers are dont_touch and stay.
 set removed 0
 while {1} {
   set dead {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} {
+    if {![string match sg13g2_buf_* [$master getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set output [$inst findITerm X]

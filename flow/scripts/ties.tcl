@@ -38,8 +38,15 @@ proc share_ties {kind cell_and_port} {
   set ties {}
   set loads {}
   set tie_of_net [dict create]
+  set protected 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+
+    # Leave the dont_touch tie cells of the spare groups and the revision field alone.
+    if {[$inst isDoNotTouch]} {
+      incr protected
       continue
     }
     set output [$inst findITerm $port_name]
@@ -71,7 +78,7 @@ proc share_ties {kind cell_and_port} {
   }
   set tie_count [llength $ties]
   set load_count [llength $loads]
-  puts "ties: $kind $master_name, $tie_count cells, $load_count loads"
+  puts "ties: $kind $master_name, $tie_count cells, $load_count loads, $protected dont_touch cells left alone"
 
   # bucket the loads on a grid of the reach
   set buckets [dict create]
