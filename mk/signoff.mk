@@ -1,7 +1,7 @@
 # Recife-SME full sign-off from a clean checkout
 
 SIGNOFF_CONFIG_135 = signoff/recife_sme.toml
-SIGNOFF_STEPS = signoff-run own-checks clock-lead rc-correlation stage-margins xcheck whitener-regression views views-check
+SIGNOFF_STEPS = signoff-run own-checks clock-lead rc-correlation stage-margins xcheck whitener-regression views views-check pin-table-check
 SIGNOFF_STEPS_135 = signoff-run-135
 
 .PHONY: signoff signoff-steps signoff-run signoff-run-135

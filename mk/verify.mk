@@ -106,7 +106,7 @@ ci-flow:
 
 # Every fault target. The six own-check faults run one by one, so that each is listed if it fails.
 FAULT_TARGETS = flow-ci-faults check-floorplan-faults $(OWN_FAULTS) clock-balance-fault correlation-faults \
-  net-correlation-fault cell-breakdown-fault views-check-faults unit-faults
+  net-correlation-fault cell-breakdown-fault views-check-faults pin-table-fault unit-faults
 
 faults:
 	+@$(call run_each,faults,$(FAULT_TARGETS))

@@ -74,3 +74,27 @@ views-check-faults:
 	  echo "fault $$name: caught by $$section $$item"; \
 	done
 	@echo "views-check: every fault caught"
+
+# Outline, pins and pin order of the abstract against release 1.2's, whose table comes from release
+# 1.2's abstract: make pin-table PIN_TABLE_LEF=<that LEF> writes it again.
+PIN_TABLE = $(ROOT)/tests/cases/pins_release_1_2.csv
+PIN_TABLE_LEF ?= $(VIEWS)/recife_sme.lef
+PIN_TABLE_FAULT_DIR = $(BUILD)/pin_table_fault
+
+.PHONY: pin-table pin-table-check pin-table-fault
+
+pin-table:
+	python3 $(ROOT)/scripts/pin_table.py write $(PIN_TABLE_LEF) --out $(PIN_TABLE) \
+	  --source "release 1.2's LEF abstract (make window-views at 00cd8a8, ECO layout)"
+
+pin-table-check: $(VIEWS)/recife_sme.lef
+	python3 $(ROOT)/scripts/pin_table.py check $(VIEWS)/recife_sme.lef --table $(PIN_TABLE)
+
+# one pin moved by 4 um along the north edge must fail the check
+pin-table-fault: $(VIEWS)/recife_sme.lef
+	mkdir -p $(PIN_TABLE_FAULT_DIR)
+	python3 $(ROOT)/tests/cases/pin_table_fault.py $(VIEWS)/recife_sme.lef $(PIN_TABLE_FAULT_DIR)/moved.lef
+	! python3 $(ROOT)/scripts/pin_table.py check $(PIN_TABLE_FAULT_DIR)/moved.lef --table $(PIN_TABLE) \
+	  > $(PIN_TABLE_FAULT_DIR)/check.log 2>&1
+	grep "CHECK shapes: FAIL" $(PIN_TABLE_FAULT_DIR)/check.log
+	@echo "pin_table: fault caught"
