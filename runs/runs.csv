@@ -37,3 +37,4 @@ release_1_1,frozen RTL,sign-off,0.145,0.000,0.039,0,0,813107,58179,fresh clone o
 window_eco_record,release 1.2 patch,sign-off,0.145,0.000,0.040,0,0,812545,58164,release 1.2 ECO on the working build (release 1.1 final database byte for byte): 18 cells removed; 3 added; none moved; 37 nets cleared (110 rerouted by sign-off); SIGNOFF PASS recife_sme_eco 30 passed with --record; 50.01 mW; own checks; clock lead; views 50/50; unit runners passed
 release_1_2,release 1.2 patch,sign-off,0.145,0.000,0.040,0,0,812545,58164,fresh clone of 00cd8a8: make signoff built release 1.1 (SIGNOFF PASS 30 passed) and the ECO (SIGNOFF PASS recife_sme_eco 31 passed with record 21/21 and goals 8/8); every own check passed on both layouts; ECO stage 13.4 min against 85 min for flow and post-route; --release of the ECO passed on the same build
 trial_150_place,release 1.2 fold,detailed placement,-0.049,-0.243,n/a,n/a,n/a,794722,57038,150 MHz trial: synthesis and placement at 6.667 ns with the release 1.1 flow; worst misses in whitener and moment under 1% of the period; no RTL change asked for
+trial_150_signoff,release 1.2 fold,sign-off,0.153,0.000,0.033,0,0,823883,59230,150 MHz trial layout without spares or REVISION: SIGNOFF FAIL recife_sme_150 29 passed failed record only (no row yet); 55.70 mW

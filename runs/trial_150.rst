@@ -114,3 +114,32 @@ positions were read from the trial's ``3_place.odb`` and ``4_1_cts.odb``, not tr
 specification, Tree structure). The post-tree hook then balanced the four branch means to 2.367 to
 2.384 ns at the slow corner, each SRAM led its read registers by 0.649 to 0.789 ns, and the stage
 ended at +0.002 ns setup (with the 0.05 ns margin) and +0.049 ns hold.
+
+The same copy ran on through routing and the post-route stage (``make gds``, ``make eco``), and
+sign-off judged its layout with ``signoff/recife_sme_150.toml`` (four jobs). It had no spare cells and
+no ``REVISION`` register, so it is a trial, not release 1.3. The verdict was ``SIGNOFF FAIL
+recife_sme_150: 29 passed; failed: record``, the record failing only because ``runs/signoff.csv`` had
+no row for the new configuration yet. The figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial at 6.667 ns
+   * - setup slack, func, slow corner
+     - +0.153 ns (shift at 40 ns: +1.829 ns)
+   * - hold slack, fast corner
+     - +0.033 ns
+   * - ``power_mw``
+     - 55.70 (goal 65.5)
+   * - ``cell_area_um2``
+     - 823,883 (goal 870,000)
+   * - clock-pin slew, typical corner
+     - 140.4 ps
+   * - static IR drop
+     - 0.049%
+   * - mutants
+     - the two known survivors only (``rtl/fft64.sv`` line 76, ``rtl/moment.sv`` line 439)
+
+The flow's own figures were +0.030 ns after global routing and +0.104 ns after the finish stage. The
+trial therefore met 150 MHz with the release 1.1 flow, and the plan's RTL needs no timing change.
