@@ -386,8 +386,12 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   if {$electrical > 0} {
     buffer_macro_inputs
   }
+  # Setup repair sizes cells only. A buffer that it adds needs a global route that the incremental
+  # router has not made yet, and repair_timing then stops (RSZ-0074); the misses left after routing
+  # are chains of 1x repair buffers on long wires, which sizing mends.
   if {$setup < 0.0} {
-    repair_timing -setup -setup_margin 0.25 -skip_last_gasp -skip_pin_swap -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.25 -skip_last_gasp -skip_pin_swap -skip_buffer_removal \
+      -skip_buffering -skip_gate_cloning
   }
   if {$hold < 0.0} {
     unset_dont_use $hold_cells
