@@ -50,6 +50,39 @@ proc eco_state {} {
   return [list [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical]
 }
 
+# Nets whose extraction does not reach every pin. The router can join a pin through the shape of
+# a neighbouring macro pin, which the extraction does not follow, so such a net is routed again.
+# Drivers without a load are left out.
+proc open_parasitic_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {[regexp -all {Found [0-9]+ } $text] != 2} {
+    utl::error FLW 976 "cannot read report_parasitic_annotation"
+  }
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set nets [$net getName] $net
+        break
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 proc eco_clean {state} {
   lassign $state setup hold electrical
   return [expr {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0}]
@@ -331,6 +364,8 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   global_route -congestion_iterations 30
   extract_corners $work
   set state [eco_state]
+  set opens [open_parasitic_nets]
+  puts "eco: round $round, [llength $opens] loaded nets without full parasitics: [lmap net $opens {$net getName}]"
   lassign $state setup hold electrical
   puts [format "eco: round %d extracted, setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
     $round $setup $hold $electrical]
@@ -350,7 +385,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   set lead [least_lead $macro_pins]
   set leading [expr {$lead >= $lead_target}]
   puts [format "eco: round %d, least SRAM lead %.3f ns (target %.2f ns)" $round $lead $lead_target]
-  if {[eco_clean $state] && $balanced && $leading} {
+  if {[eco_clean $state] && $balanced && $leading && ![llength $opens]} {
     puts "eco: clean after [expr {$round - 1}] rounds of repair"
     break
   }
@@ -359,14 +394,14 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     break
   }
   if {$previous ne ""} {
-    lassign $previous previous_setup previous_hold previous_electrical previous_spread previous_lead
+    lassign $previous previous_setup previous_hold previous_electrical previous_spread previous_lead previous_opens
     if {$setup <= $previous_setup && $hold <= $previous_hold && $electrical >= $previous_electrical
-        && $spread >= $previous_spread && $lead <= $previous_lead} {
+        && $spread >= $previous_spread && $lead <= $previous_lead && [llength $opens] >= $previous_opens} {
       puts "eco: round [expr {$round - 1}] gained nothing, stopped"
       break
     }
   }
-  set previous [list {*}$state $spread $lead]
+  set previous [list {*}$state $spread $lead [llength $opens]]
 
   # record every cell's master and place
   set before [dict create]
@@ -433,6 +468,12 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
+    }
+  }
+  foreach net $opens {
+    if {![dict exists $cleared [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set cleared [$net getName] 1
     }
   }
   puts "eco: round $round, $changed cells new, resized or moved, wires cleared on [dict size $cleared] nets"
