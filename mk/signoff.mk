@@ -4,7 +4,7 @@ SIGNOFF_CONFIG_135 = signoff/recife_sme.toml
 SIGNOFF_STEPS = signoff-run own-checks clock-lead rc-correlation stage-margins xcheck whitener-regression views views-check pin-table-check
 SIGNOFF_STEPS_135 = signoff-run-135
 
-.PHONY: signoff signoff-steps signoff-run signoff-run-135
+.PHONY: signoff signoff-lines signoff-steps signoff-run signoff-run-135
 
 # Every stage to GDS and the post-route stage, then two lines of steps side by side on the one
 # layout: the 150 MHz grade's sign-off with the project's own checks, and the 135 MHz grade's
@@ -12,6 +12,10 @@ SIGNOFF_STEPS_135 = signoff-run-135
 signoff: $(BUILD)
 	$(MAKE) gds
 	$(MAKE) eco
+	$(MAKE) --no-print-directory signoff-lines
+
+# the two lines alone, on the layout as built
+signoff-lines:
 	@rm -f $(BUILD)/signoff_150.status $(BUILD)/signoff_135.status
 	@{ $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_STEPS)"; echo $$? > $(BUILD)/signoff_150.status; } 2>&1 \
 	  | sed -u 's/^/150: /' & \
@@ -34,10 +38,12 @@ signoff-steps:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# the sign-off command on the final layout, every check, both modes: 150 MHz grade
+# The sign-off command on the final layout, every check, both modes: 150 MHz grade. After a change
+# that moves the main figures, SIGNOFF_RECORD=--record renews each grade's record.
+SIGNOFF_RECORD ?=
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_full
 
 # the same layout against the 135 MHz grade's limits and constraints
 signoff-run-135:
-	signoff run $(SIGNOFF_CONFIG_135) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_135
+	signoff run $(SIGNOFF_CONFIG_135) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_135
