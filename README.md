@@ -8,15 +8,19 @@ and spectrum width for every gate. It runs at 135 MHz with one sample a cycle (r
 150 MHz grade), is configured over APB3, and is built on IHP SG13G2 as one flat block with six SRAM
 macros.
 
-![Routed layout of release 1.2: cell density with Metal5 and TopMetal1 (release 1.2 run)](runs/layout_routed.png)
+![Routed layout of release 1.3: cell density with Metal5 and TopMetal1 (release 1.3 working-build run)](runs/layout_routed.png)
 
-**Status: release 1.3 in progress.** Main now holds release 1.3, a 150 MHz (6.667 ns) grade of
-release 1.2's function on a new base layout that carries spare cells and a metal-set revision field
-(`REVISION`, Recife-SME interface). The same layout is judged for the 135 MHz grade too. Release 1.3
-is work in progress and has not been signed off, so it has no figures yet. The targets table below
-still gives release 1.2's figures from its release run, until release 1.3 is signed off.
+**Status: release 1.3 signed off on the working build, release run pending.** Main holds release
+1.3, a 150 MHz (6.667 ns) grade of release 1.2's function on a new base layout that carries 63
+spare-cell groups and a metal-set `REVISION` register (Recife-SME interface, Release number). The same
+layout is judged for the 135 MHz grade with that grade's limits and constraints. On the working build,
+`make signoff-lines SIGNOFF_RECORD=--record` after the flow and post-route stage gave
+`SIGNOFF PASS recife_sme_150: 29 passed` and `SIGNOFF PASS recife_sme: 29 passed` (record renewed, so
+not judged) on the one layout (run record "Release 1.3"). No `make signoff` from a fresh clone of a
+release commit has been run yet, nor `--release`, `make faults` or the renewed CI time; the release
+table has no 1.3 row until that run.
 
-Release 1.2, the last signed-off release, is release 1.1's layout with one functional ECO: window
+Release 1.2, the last release, is release 1.1's layout with one functional ECO: window
 code 3, which release 1.1 reserved, selects a rectangular window at half gain, and `STATUS` bit 2
 (`RESERVED_WINDOW`) is retired. It is built from its own commit (`git checkout 00cd8a8`, then
 `make signoff`), where the RTL and testbench patches and the ECO script are read
@@ -40,42 +44,32 @@ review, E5).
 
 ## Targets and results
 
-**Release 1.2 figures, from the release 1.2 run** (fresh clone of 00cd8a8, run record "Release
-1.2"). They stay here until release 1.3 is signed off, and none of them is a figure of release 1.3.
-Each is of the release 1.2 ECO layout at 135 MHz, unless the row says otherwise. The correlation and
-stage-margin rows judge the flow stages, which built release 1.1's layout, and come from the same
-run. The last column names the run and the target that gave each figure. The `window-` targets are
-those of 00cd8a8, which ran the project's checks on the ECO layout, and main has none of them.
+**Release 1.3 figures, from the working build's run** (run record "Release 1.3": the flow from
+882eb1b, the post-route stage of 2e9239a, `make signoff-lines SIGNOFF_RECORD=--record`). Each is of
+the one release 1.3 layout. Rows marked *pending* were still running or not run when this was written.
+Release 1.2's figures are in its run record and at its commit.
 
 | Target | Specification | Result | Run, check |
 |---|---|---|---|
-| throughput | one gate every 256 cycles | 256 cycles (`bench_gate_cycles`) | `make signoff`, ECO sign-off |
-| latency | 640 cycles at most | 488 cycles, worst gate of every run | same |
-| testbench, gate-level simulation | every run passes | every run, on the patched RTL and both netlists of the ECO layout | same |
-| coverage | 90% of lines and branches | 100% and 100% | same |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same |
-| equivalence | every register of the layout against the RTL | 5,011 registers' next states proved against the patched RTL's synthesis (`equiv`) and RTL (`rtl`) | same |
-| frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.1 kept | kept, less the 18 removed cells and 8 removed clock sinks listed | same, `frozen` |
-| ECO size (release 1.2 goals) | no cell moved, at most 100 added (`cells_moved`, `cells_added`) | 0 moved, 3 added, 18 removed, 0 resized, 110 nets rerouted | same, sign-off goals |
-| setup, slow corner, 135 MHz | no negative slack | +0.145 ns (func), +3.154 ns (shift) | same |
-| hold, all corners | no negative slack | +0.040 ns | same |
+| throughput | one gate every 256 cycles | 256 cycles (`bench_gate_cycles`) | release 1.3 run, both sign-off configurations |
+| latency | 640 cycles at most | 488 cycles, worst gate of every run (3.25 µs at 150 MHz, 3.61 µs at 135 MHz) | same |
+| testbench, gate-level simulation | every run passes | 16 of 16 on RTL, 24 of 24 on both netlists | same |
+| coverage | 90% of lines and branches | 99.81% of lines, 99.83% of branches; the `REVISION` read (`rtl/apb_regs.sv` lines 201 and 202) is not reached, since the locked testbench never reads 0x050 (the `apb_regs` unit bench does) | same |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors `rtl/fft64.sv` line 76, `rtl/moment.sv` line 439) | same |
+| equivalence | every register of the layout against the RTL | `equiv` and `rtl` pass | same |
+| setup, slow corner, 150 MHz | no negative slack | +0.112 ns (func), +2.768 ns (shift, 25 MHz) | same, `recife_sme_150` |
+| setup, slow corner, 135 MHz | no negative slack | +0.852 ns (func) | same, `recife_sme` |
+| hold, all corners and modes | no negative slack | +0.053 ns (fast corner) | same, both |
 | DRC, LVS | no marker | clean; density rules not checked by sign-off, no metal fill drawn, SRAMs checked as black boxes | same |
-| static IR drop | 3% per rail, shared with the chip | 0.037% (0.44 mV), *estimate*: typical-corner workload power, ideal feed points | same |
-| die | 1.40:1, at most 2,216,200 µm² | 1,756.80 × 1,254.96 µm, 2,204,714 µm² | same |
-| power (release 1.1 goal) | at most 59.0 mW (`power_mw`) | 50.01 mW | same, sign-off goal |
-| standard-cell area (release 1.1 goal) | at most 855,000 µm² (`cell_area_um2`) | 812,545 µm² | same, sign-off goal |
-| idle standard-cell power | 15% of full load at most | 11.6% (8.06 of 69.33 mW), *estimate*: typical corner | same, `make window-own-checks` |
-| scan chains | eight, shifting | eight chains shift 128 bits each, no mismatch, at 669, 670, 669, 671, 670, 670, 670 and 282 flops | same |
-| four-state reset | no unknown control output after reset | 555 samples, none unknown | same, `make window-xcheck` |
-| clock-path transition | 0.20 ns at every tree pin (SDC) | 157.4 ps at worst, slow corner | same, `make window-own-checks` |
-| clock branch balance (plan) | branch means of `clk` within 0.08 ns | 0.031 ns at slow, 0.014 ns at fast | same, `make window-clock-lead` |
-| SRAM clock lead (plan) | 0.6 ns at slow, 0.2 ns at every corner | 0.668 ns at slow, 0.273 ns at fast, at least | same |
-| TopMetal2 | none drawn | none | same, `make window-own-checks` |
-| grid current density | kit's DC limits | 25.5% of the Metal1 limit at worst, *estimate*: typical-corner currents | same |
-| layer RC correlation | capacitance within 5%, slack within 150 ps | -0.11% and -87 ps on release 1.1's layout | same, `make rc-correlation` |
-| stage margins | each stage at or below sign-off, within 300 ps | -151, -150, -155 and -157 ps (synthesis, placement, tree, global route) | same, `make stage-margins` |
-| hand-off views | each checked against the database | 50 of 50 checks pass on the ECO layout's views | same, `make window-views-check` |
-| placed cells | about 32,000 (estimate) | 59,143 placed with `WHITEN_MULTIPLIERS` = 5 at freeze, the planned size (`runs/cell_breakdown.rst`, fb2b77c); 58,164 routed | `make cell-breakdown` |
+| static IR drop | 3% per rail, shared with the chip | 0.058% (0.69 mV) at 150 MHz, *estimate*: typical-corner workload power, ideal feed points | same |
+| die, pins, pin order | release 1.2's exactly | 1,756.80 × 1,254.96 µm; pins against release 1.2's abstract: *pending* (`make pin-table-check`) | same |
+| power at 150 MHz (goal) | at most 65.5 mW (`power_mw`) | 55.77 mW | same, `recife_sme_150` goal |
+| power at 135 MHz (goal) | at most 59.0 mW (`power_mw`) | 50.23 mW | same, `recife_sme` goal |
+| standard-cell area (goal) | at most 870,000 µm², spare cells included (`cell_area_um2`) | 830,689 µm² | same, both goals |
+| spare cells | about 1%, no point of the rows farther than 150 µm from a group | 63 groups, 630 cells, 1.05% of 59,811 placed standard cells; 130.9 µm at worst | same, `make spare-check` |
+| revision field | tells release 1.3 from 1.2, set by metal | `REVISION` = 0x13; 8 tie pairs adjacent, one cell of each wired | same, `make spare-check` |
+| scan chains | eight, shifting | eight chains shift 128 bits each, no mismatch, at 669, 669, 669, 672, 671, 669, 670 and 282 flops | same, `make scan-shift` |
+| clock-pin slew, typical corner | 150 ps (sign-off) | 81.3 ps | same, `clocks` |
 
 The timing figures of sign-off rest on the kit's SRAM Liberty views at each corner.
 
@@ -100,6 +94,30 @@ f97b15a, whose clean run built the release, but `make signoff` has not been run 
 The command names the thread counts because the Makefile of b6ff26b defaults to eight flow threads,
 and a layout repeats exactly only at the thread count it was built with. From release 1.1 on, the
 defaults are those seven threads.
+
+### Release 1.3 (working build)
+
+Release 1.3 folds release 1.2 into the base RTL, adds the `REVISION` register, and is laid out anew
+at 150 MHz with spare cells, on release 1.2's outline, pins and grid. A trial at 6.667 ns of release
+1.2's RTL with release 1.1's flow signed off at +0.153 ns (run record "Trial at 150 MHz"), so no
+pipeline stage was added. The plan and its review (design review, G1 to G5) are in the specification
+(Release 1.3: 150 MHz grade). The working build's run needed two fixes in the post-route stage, both
+from its reports: setup repair sizes cells only (RSZ-0074 while buffering), and nets whose extraction
+misses a pin are routed again (sign-off's `parasitics` check failed on one tie net). What the speed
+grade changed, release 1.2 against the release 1.3 working build:
+
+| Figure | Release 1.2 (135 MHz) | Release 1.3 |
+|---|---|---|
+| setup, slow corner, func | +0.145 ns at 7.407 ns | +0.112 ns at 6.667 ns; +0.852 ns at 7.407 ns |
+| setup, shift at 25 MHz | +3.154 ns | +2.768 ns |
+| hold, fast corner | +0.040 ns | +0.053 ns |
+| latency, throughput | 488 cycles, 256 cycles a gate | the same cycles: 3.25 µs at 150 MHz |
+| RTL changes | | `REVISION` register: 16 tie cells, no flip-flop (4,971 flip-flops in synthesis, as release 1.2's fold) |
+| spare cells | none | 63 groups, 630 cells and 189 tie cells, 1.05% of the placed standard cells |
+| `power_mw` | 50.01 | 55.77 at 150 MHz, 50.23 at 135 MHz (3.38 µJ over the workload in both) |
+| `cell_area_um2` | 812,545 | 830,689 |
+| placed cells | 58,164 | 59,836 |
+| run time | 15 min for the ECO and its synthesis | 71 min flow to `6_final.odb`, 28 min post-route stage (beside two sign-off runs), about 45 min a sign-off run with both grades side by side |
 
 ### Release 1.2
 
@@ -272,7 +290,7 @@ which moves them between CPUs but leaves the thread count as it was.
 
 | Target | What it does |
 |---|---|
-| `make ci` | case and model checks, four-state reset check, the unit benches and their faults, `signoff --only lock,design,bench,mutants,coverage` on the 150 MHz configuration and `--only lock,design` on the 135 MHz one (`make signoff-ci`), the flow through global placement with its checks and their fault cases, on to detailed placement, `signoff --early`, and the floorplan check on the placed database with its fault cases |
+| `make ci` | two lines side by side: case and model checks, four-state reset check, the unit benches and their faults, `signoff --only lock,design,bench,mutants,coverage` on the 150 MHz configuration and `--only lock,design` on the 135 MHz one (`make signoff-ci`); and the flow through global placement with its checks and their fault cases, on to detailed placement, `signoff --early` of both grades, the floorplan check and the spare-cell check on the placed database with their fault cases |
 | `make bench` | the top-level testbench as sign-off runs it |
 | `make unit` | every unit bench (also in `make ci`) |
 | `make whitener-regression` | the short regression at each legal `WHITEN_MULTIPLIERS` |
@@ -281,8 +299,10 @@ which moves them between CPUs but leaves the thread count as it was.
 | `make views-check` | each view against that database; `make views-check-faults` shows it failing on damaged copies |
 | `make eco` | the post-route repair stage on sign-off's extraction, into the `final` variant that sign-off reads |
 | `make signoff` | every stage from a clean checkout to GDS and the post-route repair, then two lines side by side on the one layout, with their output prefixed `150:` and `135:`: `signoff run` of the 150 MHz grade with the project's own checks, and `make signoff-run-135`; seven flow threads on CPUs 0-6 and seven sign-off jobs |
+| `make signoff-lines` | the two lines of `make signoff` alone on the layout as built; `SIGNOFF_RECORD=--record` renews both grades' records |
 | `make signoff-run-135` | `signoff run signoff/recife_sme.toml`, the sign-off of the 135 MHz grade on the same layout, with its own limits and constraints (`flow/sdc/recife_sme_func_135.sdc`) |
-| `make own-checks` | scan shift, idle power, clock-tree slew, TopMetal2 spacing and grid current density on the signed-off layout |
+| `make own-checks` | scan shift, idle power, clock-tree slew, TopMetal2 spacing, grid current density and the spare cells and revision ties (`make spare-check`) on the signed-off layout |
+| `make pin-table-check` | the views' abstract against release 1.2's pin table (`tests/cases/pins_release_1_2.csv`, written by `scripts/pin_table.py`); `make pin-table-fault` shows it failing on a moved pin |
 | `make clock-report` | skew, insertion delay, the branch balance of `clk` (0.08 ns) and SRAM clock lead at the slow and fast corners on the clock-tree database; `make clock-lead` gives the same on the signed-off layout with sign-off's parasitics |
 | `make rc-correlation` | total wire capacitance and worst setup slack, global route against sign-off's extraction at the slow corner |
 | `make stage-margins` | each stage's setup slack, less its margin, against sign-off's slow-corner slack |
