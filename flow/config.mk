@@ -113,13 +113,14 @@ export SETUP_SLACK_MARGIN = 0.05
 export RECIFE_RECOVER_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # Each stage's setup slack less its margin should lie within 300 ps under sign-off's slow-corner
-# figure. The margins come from the clean run of f9aa3ef (Recife-SME specification, Timing margins).
+# figure at 150 MHz. The margins come from release 1.3's first clean run on the working build
+# (run record "Release 1.3"), centred in that window.
 # They predict sign-off, and make stage-margins checks them on every run; every stage repairs to
 # SETUP_SLACK_MARGIN.
-export RECIFE_SETUP_MARGIN_SYNTH = -1.18
-export RECIFE_SETUP_MARGIN_PLACE = -0.11
-export RECIFE_SETUP_MARGIN_CTS = -0.13
-export RECIFE_SETUP_MARGIN_GRT = 0.07
+export RECIFE_SETUP_MARGIN_SYNTH = -2.05
+export RECIFE_SETUP_MARGIN_PLACE = -0.15
+export RECIFE_SETUP_MARGIN_CTS = -0.17
+export RECIFE_SETUP_MARGIN_GRT = 0.09
 export TNS_END_PERCENT = 100
 
 # ---------------------------------------------------------

@@ -59,3 +59,102 @@ failing only for want of a first row. The post-route stage now counts such nets 
 routes them again (2e9239a). Run again on the same ``6_final.odb`` (28 min 14 s,
 beside two sign-off runs), its round 1 found ``net500`` and cleared it with the 634 nets of its own
 changes, and round 2 found no net without full parasitics, +0.112 ns setup and +0.051 ns hold.
+
+Sign-off
+~~~~~~~~
+
+``make signoff-lines SIGNOFF_RECORD=--record`` then ran both lines on that layout (seven sign-off jobs
+each, side by side, 43 min to the two verdicts)::
+
+    135: SIGNOFF PASS recife_sme: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    150: SIGNOFF PASS recife_sme_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+With ``--record`` the record check renews the rows of ``runs/signoff.csv`` instead of judging them, so
+it is not applicable in these runs. The figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 150 MHz configuration
+     - 135 MHz configuration
+   * - setup slack, func, slow corner
+     - +0.112 ns
+     - +0.852 ns
+   * - setup slack, shift (25 MHz), slow corner
+     - +2.768 ns
+     - +2.768 ns
+   * - hold slack, fast corner
+     - +0.053 ns
+     - +0.053 ns
+   * - ``power_mw`` (goal)
+     - 55.77 (65.5)
+     - 50.23 (59.0)
+   * - clock, sequential, combinational, SRAM power (mW)
+     - 11.99, 25.01, 12.21, 6.57
+     - 10.80, 22.52, 10.99, 5.91
+   * - ``cell_area_um2`` (goal 870,000)
+     - 830,689
+     - 830,689
+   * - static IR drop
+     - 0.058% (0.69 mV)
+     - 0.052% (0.62 mV)
+   * - clock-pin slew, typical corner
+     - 81.3 ps
+     - 81.3 ps
+   * - coverage, lines and branches
+     - 99.81%, 99.83%
+     - the same runs
+   * - mutants
+     - 29 of 30, 19 of 20
+     - the same draw
+
+Coverage misses only the ``REVISION`` read (``rtl/apb_regs.sv`` lines 201 and 202): the locked
+testbench never reads 0x050. The ``apb_regs`` unit bench reads it, but sign-off does not run unit
+benches. The mutant survivors are the two known ones (``rtl/fft64.sv`` line 76, ``rtl/moment.sv``
+line 439).
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - PASS: eight chains of 669, 669, 669, 672, 671, 669, 670 and 282 flops, 128 bits each, no mismatch
+   * - clock-path transition (``make clock-slew``)
+     - **FAIL**: five pins over 0.20 ns at the slow corner, 219.6 to 222.4 ps, all on the net that the
+       spectrum gate's root load drives (``clkgate_421774``, the loads ``clkmacro_1721787``,
+       ``clkmacro_1921789``, ``clkbuf_regs_3_`` and ``clkbuf_0_spectrum_clk``). 142.6 ps at worst at
+       the typical corner and 93.7 ps at the fast one.
+   * - TopMetal2, grid current density
+     - PASS: nothing drawn on TopMetal2; Metal1 at 26.5% of its limit at worst, *estimate*
+   * - spare cells and revision ties (``make spare-check``)
+     - PASS: 63 groups of the mix, 630 cells (1.05%), 130.9 µm at worst, 8 revision pairs adjacent
+       and wired to 0x13
+   * - branch balance and SRAM lead (``make clock-lead``)
+     - PASS: branch means 0.015 ns apart at slow; least lead 0.629 ns at slow and 0.253 ns at fast
+   * - layer RC correlation (``make rc-correlation``)
+     - PASS: wire capacitance +0.43%, slack -58 ps, with release 1.1's fit unchanged
+
+The clock-slew miss comes from the post-route stage's branch trim. The stage balanced the spectrum
+branch by swapping its root's 8x load for a 4x buffer, and that buffer drives two SRAM clock branches
+and two register trunks. The stage's own count of slew misses read 0, since it does not count the
+SDC's clock-path limit, so nothing stopped the swap. The own check ran from ``make own-checks``,
+which stops at its first failing check, so TopMetal2, current density and the spare check were run
+again one by one (``make -k tm2-spacing current-density spare-check``). The fix, not yet run: the
+trim uses a 4x root load only where the net's slew stays under 0.20 ns at the slow corner, and the
+stage counts clock-path slew among its misses.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Release 1.1's margins left synthesis 1,016 ps under sign-off on this run, as the design review
+foresaw (G3); placement, the tree and global route lay 195, 195 and 128 ps under it. The stage
+estimates were -2.084, -0.193, -0.213 and +0.053 ns against sign-off's +0.112 ns at 150 MHz. The
+margins centred in the window, -2.05, -0.15, -0.17 and +0.09 ns, are now the flow's settings, which
+the flow's repairs do not read, and ``make stage-margins`` run again with them put every stage
+inside the window: -146, -155, -155 and -148 ps from sign-off. The release run will judge them again
+on a fresh build.

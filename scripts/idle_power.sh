@@ -102,6 +102,12 @@ rm -rf "$out/obj"
 # The testbench reads its cases from the project's root.
 cd "$root"
 
+# Run the core clock at the period of the functional constraints, the first clock of design.json,
+# since the bench's own default is the 135 MHz grade's.
+period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' design.json) \
+  || fail "cannot read the clock period from design.json"
+echo "idle_power: core clock at $period_ns ns"
+
 # windows from the workload run, or from a file
 if [ -n "$windows" ]; then
   [ -f "$windows" ] || fail "missing $windows"
@@ -109,7 +115,7 @@ if [ -n "$windows" ]; then
   echo "idle_power: windows from $windows"
 else
   echo "idle_power: workload run"
-  timeout "$time_limit" "$out/obj/power" +test=workload > "$out/workload.log" 2>&1
+  timeout "$time_limit" "$out/obj/power" +test=workload +period_ns=$period_ns > "$out/workload.log" 2>&1
   status=$?
   [ $status -eq 124 ] && fail "workload run timed out"
   grep -q "^BENCH PASS" "$out/workload.log" && ! grep -q "BENCH FAIL" "$out/workload.log" \
@@ -132,7 +138,7 @@ echo "idle_power: load window $load_start to $load_end ns, idle window $idle_sta
 for window in load idle; do
   if [ $window = load ]; then from=$load_start; to=$load_end; else from=$idle_start; to=$idle_end; fi
   [ "$to" -gt "$from" ] || fail "$window window is empty"
-  timeout "$time_limit" "$out/obj/power" +test=workload +from_ns=$from +to_ns=$to \
+  timeout "$time_limit" "$out/obj/power" +test=workload +period_ns=$period_ns +from_ns=$from +to_ns=$to \
     +activity="$out/$window.raw.saif" > "$out/$window.log" 2>&1 &
 done
 wait

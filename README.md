@@ -70,6 +70,16 @@ Release 1.2's figures are in its run record and at its commit.
 | revision field | tells release 1.3 from 1.2, set by metal | `REVISION` = 0x13; 8 tie pairs adjacent, one cell of each wired | same, `make spare-check` |
 | scan chains | eight, shifting | eight chains shift 128 bits each, no mismatch, at 669, 669, 669, 672, 671, 669, 670 and 282 flops | same, `make scan-shift` |
 | clock-pin slew, typical corner | 150 ps (sign-off) | 81.3 ps | same, `clocks` |
+| clock-path transition | 0.20 ns at every tree pin (SDC) | **missed**: 5 pins at 219.6 to 222.4 ps at the slow corner, all on the spectrum branch's root net, which the post-route stage's trim left on a 4x buffer (fix written down, not yet run) | same, `make clock-slew` |
+| clock branch balance (plan) | branch means of `clk` within 0.08 ns | 0.015 ns at slow | same, `make clock-lead` |
+| SRAM clock lead (plan) | 0.6 ns at slow, 0.2 ns at every corner | 0.629 ns at slow, 0.253 ns at fast, at least | same |
+| four-state reset | no unknown control output after reset | 555 samples, none unknown | same, `make xcheck` |
+| TopMetal2 | none drawn | none | same, `make tm2-spacing` |
+| grid current density | kit's DC limits | 26.5% of the Metal1 limit at worst, *estimate*: typical-corner currents | same, `make current-density` |
+| idle standard-cell power | 15% of full load at most | *pending* at 150 MHz; 12.4% (8.77 of 70.54 mW) with the workload run at the bench's default 7.407 ns | same, `make idle-power` |
+| layer RC correlation | capacitance within 5%, slack within 150 ps | +0.43% and -58 ps, release 1.1's fit kept | same, `make rc-correlation` |
+| stage margins | each stage at or below sign-off, within 300 ps | -146, -155, -155 and -148 ps (synthesis, placement, tree, global route) with the margins derived from this run (-2.05, -0.15, -0.17, +0.09 ns); release 1.1's margins had left synthesis 1,016 ps under sign-off | same, `make stage-margins` run again |
+| hand-off views | each checked against the database | *pending* | same, `make views-check` |
 
 The timing figures of sign-off rest on the kit's SRAM Liberty views at each corner.
 
