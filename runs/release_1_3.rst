@@ -144,9 +144,10 @@ branch by swapping its root's 8x load for a 4x buffer, and that buffer drives tw
 and two register trunks. The stage's own count of slew misses read 0, since it does not count the
 SDC's clock-path limit, so nothing stopped the swap. The own check ran from ``make own-checks``,
 which stops at its first failing check, so TopMetal2, current density and the spare check were run
-again one by one (``make -k tm2-spacing current-density spare-check``). The fix, not yet run: the
-trim uses a 4x root load only where the net's slew stays under 0.20 ns at the slow corner, and the
-stage counts clock-path slew among its misses.
+again one by one (``make -k tm2-spacing current-density spare-check``). The post-route stage's trim
+now chooses a root load of 8x or 16x only (committed after this run, and not yet run). The tree stage's
+own trim may still leave a 4x root load where the post-route stage finds the branches balanced and
+trims nothing.
 
 Stage margins
 ~~~~~~~~~~~~~

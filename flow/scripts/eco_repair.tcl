@@ -90,7 +90,7 @@ proc eco_clean {state} {
 
 # The branches of the core clock are balanced on placement estimates, which the routed clock
 # nets beat by different amounts. The plan allows 0.08 ns between branch means; the stage aims
-# at half of that, and trims a branch by its root's 8x load (4x, 8x or 16x) and one more 4x
+# at half of that, and trims a branch by its root's 8x load (8x or 16x) and one more 4x
 # buffer after the root.
 source [file join [file dirname $::env(RECIFE_ECO_SCRIPT)] clock_procs.tcl]
 set balance_target 0.04
@@ -286,8 +286,11 @@ proc lead_macro_clocks {macro_pins} {
   }
 }
 
+# A root load is 8x or 16x here. In release 1.3's first run a 4x root load on the spectrum branch
+# drove two SRAM clock branches and two register trunks at 0.22 ns at the slow corner, over the
+# SDC's 0.20 ns clock-path limit, which the stage's own slew count does not see.
 proc balance_branches {branches means} {
-  set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set sizes {sg13g2_buf_8 sg13g2_buf_16}
   set order [dict keys $means]
   set shifts [dict create]
   foreach branch $order {

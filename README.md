@@ -70,7 +70,7 @@ Release 1.2's figures are in its run record and at its commit.
 | revision field | tells release 1.3 from 1.2, set by metal | `REVISION` = 0x13; 8 tie pairs adjacent, one cell of each wired | same, `make spare-check` |
 | scan chains | eight, shifting | eight chains shift 128 bits each, no mismatch, at 669, 669, 669, 672, 671, 669, 670 and 282 flops | same, `make scan-shift` |
 | clock-pin slew, typical corner | 150 ps (sign-off) | 81.3 ps | same, `clocks` |
-| clock-path transition | 0.20 ns at every tree pin (SDC) | **missed**: 5 pins at 219.6 to 222.4 ps at the slow corner, all on the spectrum branch's root net, which the post-route stage's trim left on a 4x buffer (fix written down, not yet run) | same, `make clock-slew` |
+| clock-path transition | 0.20 ns at every tree pin (SDC) | **missed**: 5 pins at 219.6 to 222.4 ps at the slow corner, all on the spectrum branch's root net, which the post-route stage's trim left on a 4x buffer; the trim now keeps 8x or 16x root loads, not yet run | same, `make clock-slew` |
 | clock branch balance (plan) | branch means of `clk` within 0.08 ns | 0.015 ns at slow | same, `make clock-lead` |
 | SRAM clock lead (plan) | 0.6 ns at slow, 0.2 ns at every corner | 0.629 ns at slow, 0.253 ns at fast, at least | same |
 | four-state reset | no unknown control output after reset | 555 samples, none unknown | same, `make xcheck` |
