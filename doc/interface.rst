@@ -24,7 +24,7 @@ Ports
      - 1
      -
      - north
-     - core clock, 135 MHz
+     - core clock, 150 MHz in the 150 MHz grade and 135 MHz in the 135 MHz grade
    * - ``rst_n``
      - in
      - 1

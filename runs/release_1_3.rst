@@ -135,9 +135,27 @@ The project's own checks
      - PASS: 63 groups of the mix, 630 cells (1.05%), 130.9 µm at worst, 8 revision pairs adjacent
        and wired to 0x13
    * - branch balance and SRAM lead (``make clock-lead``)
-     - PASS: branch means 0.015 ns apart at slow; least lead 0.629 ns at slow and 0.253 ns at fast
+     - PASS: branch means 0.035 ns apart at slow and 0.015 ns at fast; least lead 0.629 ns at slow
+       and 0.253 ns at fast
+   * - idle power (``make idle-power``)
+     - PASS: 11.4% (8.84 of 77.48 mW of standard-cell power), *estimate* at the typical corner, with
+       the workload at 6.667 ns. The line's own run had taken the bench's default period of 7.407 ns
+       (12.4%, 8.77 of 70.54 mW); ``scripts/idle_power.sh`` now passes design.json's period (e55bf92)
+       and was run again on the same layout
+   * - four-state reset (``make xcheck``)
+     - PASS: 555 samples, none unknown
    * - layer RC correlation (``make rc-correlation``)
      - PASS: wire capacitance +0.43%, slack -58 ps, with release 1.1's fit unchanged
+   * - whitener regression
+     - PASS: 5 to 8 multipliers give identical outputs, 4 and 9 are rejected
+   * - hand-off views (``make views``, ``make views-check``)
+     - PASS: 55 of 55 checks, the 135 MHz functional constraints view (``recife_sme_func_135.sdc``,
+       ``clk`` at 7.407 ns) included
+   * - pins against release 1.2 (``make pin-table-check``)
+     - PASS: outline 1,756.80 × 1,254.96 µm, 208 pins and 276 shapes equal, in the same order
+
+The line ended ``150: signoff: failed: own-checks stage-margins`` after 74 min, and the 135 MHz line
+``135: signoff: every step passed``.
 
 The clock-slew miss comes from the post-route stage's branch trim. The stage balanced the spectrum
 branch by swapping its root's 8x load for a 4x buffer, and that buffer drives two SRAM clock branches
@@ -159,3 +177,25 @@ margins centred in the window, -2.05, -0.15, -0.17 and +0.09 ns, are now the flo
 the flow's repairs do not read, and ``make stage-margins`` run again with them put every stage
 inside the window: -146, -155, -155 and -148 ps from sign-off. The release run will judge them again
 on a fresh build.
+
+CI
+--
+
+``.ci/run`` passed from a fresh clone of 4c05813 with an empty home folder in 24 min 53 s, the flow on
+CPUs 0 to 6 beside the 150 MHz line's views and the idle-power run. That is above the 20-minute aim;
+the two CI lines (sources and flow) now run side by side.
+
+Not run or not checked
+----------------------
+
+* No ``make signoff`` from a fresh clone of a release commit, no ``--release`` run, no ``make faults``
+  on this build. The spare check's two faults ran in CI (placed database); ``make pin-table-fault``
+  ran on this build's abstract and was caught.
+* The post-route change committed after this run (8x or 16x root loads in the trim) has not run.
+* The layout picture is of this run's layout.
+* Density is not checked by sign-off and no metal fill is drawn; the SRAMs are black boxes in DRC and
+  LVS. IR drop, idle power and current density are typical-corner estimates.
+* The locked testbench never reads ``REVISION``, so its read is the only uncovered code, and a mutant
+  there would survive if drawn.
+* The ``m_ready`` path into the 64 ``m_data`` registers needed repair at each stage at 6.667 ns
+  (-0.213 ns after the tree stage, by placement estimate); it closed, but with little room.

@@ -38,3 +38,4 @@ window_eco_record,release 1.2 patch,sign-off,0.145,0.000,0.040,0,0,812545,58164,
 release_1_2,release 1.2 patch,sign-off,0.145,0.000,0.040,0,0,812545,58164,fresh clone of 00cd8a8: make signoff built release 1.1 (SIGNOFF PASS 30 passed) and the ECO (SIGNOFF PASS recife_sme_eco 31 passed with record 21/21 and goals 8/8); every own check passed on both layouts; ECO stage 13.4 min against 85 min for flow and post-route; --release of the ECO passed on the same build
 trial_150_place,release 1.2 fold,detailed placement,-0.049,-0.243,n/a,n/a,n/a,794722,57038,150 MHz trial: synthesis and placement at 6.667 ns with the release 1.1 flow; worst misses in whitener and moment under 1% of the period; no RTL change asked for
 trial_150_signoff,release 1.2 fold,sign-off,0.153,0.000,0.033,0,0,823883,59230,150 MHz trial layout without spares or REVISION: SIGNOFF FAIL recife_sme_150 29 passed failed record only (no row yet); 55.70 mW
+release_1_3_working,release 1.3 freeze (32d5746),sign-off,0.112,0.000,0.053,0,0,830689,59836,working build: flow of 882eb1b and post-route stage of 2e9239a; SIGNOFF PASS recife_sme_150 29 and recife_sme 29 with --record; 55.77 mW at 150 MHz and 50.23 mW at 135 MHz (setup +0.852 ns); own checks: clock-slew missed 5 pins at 222 ps; stage margins rederived

@@ -17,8 +17,9 @@ layout is judged for the 135 MHz grade with that grade's limits and constraints.
 `make signoff-lines SIGNOFF_RECORD=--record` after the flow and post-route stage gave
 `SIGNOFF PASS recife_sme_150: 29 passed` and `SIGNOFF PASS recife_sme: 29 passed` (record renewed, so
 not judged) on the one layout (run record "Release 1.3"). No `make signoff` from a fresh clone of a
-release commit has been run yet, nor `--release`, `make faults` or the renewed CI time; the release
-table has no 1.3 row until that run.
+release commit has been run yet, nor `--release` or `make faults`, and the 150 MHz line's own checks
+missed the clock-path transition on five pins (Targets and results); the release table has no 1.3
+row until that run. `.ci/run` passed from a fresh clone of 4c05813 in 24 min 53 s.
 
 Release 1.2, the last release, is release 1.1's layout with one functional ECO: window
 code 3, which release 1.1 reserved, selects a rectangular window at half gain, and `STATUS` bit 2
@@ -46,7 +47,9 @@ review, E5).
 
 **Release 1.3 figures, from the working build's run** (run record "Release 1.3": the flow from
 882eb1b, the post-route stage of 2e9239a, `make signoff-lines SIGNOFF_RECORD=--record`). Each is of
-the one release 1.3 layout. Rows marked *pending* were still running or not run when this was written.
+the one release 1.3 layout. The 150 MHz line ended `signoff: failed: own-checks stage-margins`: `make clock-slew` missed (below),
+`make own-checks` stopped there, and its remaining checks were run one by one afterwards; the stage
+margins failed with release 1.1's margins and passed with those derived from this run.
 Release 1.2's figures are in its run record and at its commit.
 
 | Target | Specification | Result | Run, check |
@@ -62,7 +65,7 @@ Release 1.2's figures are in its run record and at its commit.
 | hold, all corners and modes | no negative slack | +0.053 ns (fast corner) | same, both |
 | DRC, LVS | no marker | clean; density rules not checked by sign-off, no metal fill drawn, SRAMs checked as black boxes | same |
 | static IR drop | 3% per rail, shared with the chip | 0.058% (0.69 mV) at 150 MHz, *estimate*: typical-corner workload power, ideal feed points | same |
-| die, pins, pin order | release 1.2's exactly | 1,756.80 × 1,254.96 µm; pins against release 1.2's abstract: *pending* (`make pin-table-check`) | same |
+| die, pins, pin order | release 1.2's exactly | 1,756.80 × 1,254.96 µm; 208 pins and 276 shapes equal to release 1.2's abstract, in the same order on each edge | same, `make pin-table-check` |
 | power at 150 MHz (goal) | at most 65.5 mW (`power_mw`) | 55.77 mW | same, `recife_sme_150` goal |
 | power at 135 MHz (goal) | at most 59.0 mW (`power_mw`) | 50.23 mW | same, `recife_sme` goal |
 | standard-cell area (goal) | at most 870,000 µm², spare cells included (`cell_area_um2`) | 830,689 µm² | same, both goals |
@@ -71,15 +74,15 @@ Release 1.2's figures are in its run record and at its commit.
 | scan chains | eight, shifting | eight chains shift 128 bits each, no mismatch, at 669, 669, 669, 672, 671, 669, 670 and 282 flops | same, `make scan-shift` |
 | clock-pin slew, typical corner | 150 ps (sign-off) | 81.3 ps | same, `clocks` |
 | clock-path transition | 0.20 ns at every tree pin (SDC) | **missed**: 5 pins at 219.6 to 222.4 ps at the slow corner, all on the spectrum branch's root net, which the post-route stage's trim left on a 4x buffer; the trim now keeps 8x or 16x root loads, not yet run | same, `make clock-slew` |
-| clock branch balance (plan) | branch means of `clk` within 0.08 ns | 0.015 ns at slow | same, `make clock-lead` |
+| clock branch balance (plan) | branch means of `clk` within 0.08 ns | 0.035 ns at slow, 0.015 ns at fast | same, `make clock-lead` |
 | SRAM clock lead (plan) | 0.6 ns at slow, 0.2 ns at every corner | 0.629 ns at slow, 0.253 ns at fast, at least | same |
 | four-state reset | no unknown control output after reset | 555 samples, none unknown | same, `make xcheck` |
 | TopMetal2 | none drawn | none | same, `make tm2-spacing` |
 | grid current density | kit's DC limits | 26.5% of the Metal1 limit at worst, *estimate*: typical-corner currents | same, `make current-density` |
-| idle standard-cell power | 15% of full load at most | *pending* at 150 MHz; 12.4% (8.77 of 70.54 mW) with the workload run at the bench's default 7.407 ns | same, `make idle-power` |
+| idle standard-cell power | 15% of full load at most | 11.4% (8.84 of 77.48 mW) at 150 MHz, *estimate*: typical corner; the line's own run took the bench's default 7.407 ns (12.4%), and `make idle-power` was run again after e55bf92 | same, `make idle-power` |
 | layer RC correlation | capacitance within 5%, slack within 150 ps | +0.43% and -58 ps, release 1.1's fit kept | same, `make rc-correlation` |
 | stage margins | each stage at or below sign-off, within 300 ps | -146, -155, -155 and -148 ps (synthesis, placement, tree, global route) with the margins derived from this run (-2.05, -0.15, -0.17, +0.09 ns); release 1.1's margins had left synthesis 1,016 ps under sign-off | same, `make stage-margins` run again |
-| hand-off views | each checked against the database | *pending* | same, `make views-check` |
+| hand-off views | each checked against the database | 55 of 55 checks pass, the 135 MHz functional constraints view included | same, `make views-check` |
 
 The timing figures of sign-off rest on the kit's SRAM Liberty views at each corner.
 
