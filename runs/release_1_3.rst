@@ -191,7 +191,13 @@ Not run or not checked
 * No ``make signoff`` from a fresh clone of a release commit, no ``--release`` run, no ``make faults``
   on this build. The spare check's two faults ran in CI (placed database); ``make pin-table-fault``
   ran on this build's abstract and was caught.
-* The post-route change committed after this run (8x or 16x root loads in the trim) has not run.
+* The post-route change committed after this run (8x or 16x root loads in the trim) was started
+  once on the same ``6_final.odb`` into a variant of its own (``make eco ECO_VARIANT=final_trim``) and
+  had not ended when this was written. With 8x and 16x loads only, its trim expected 0.059 ns after
+  round 1, measured 0.054 ns in round 2 against its 0.04 ns target, and was trimming a third time, adding
+  a 4x buffer to every branch. The plan's limit is 0.08 ns, but the coarser trim converges slowly; a
+  trim that keeps a 4x root load only where the net's slew stays under 0.20 ns may serve better. No
+  sign-off or clock-slew check has been run on that variant.
 * The layout picture is of this run's layout.
 * Density is not checked by sign-off and no metal fill is drawn; the SRAMs are black boxes in DRC and
   LVS. IR drop, idle power and current density are typical-corner estimates.
