@@ -90,8 +90,8 @@ proc eco_clean {state} {
 
 # The branches of the core clock are balanced on placement estimates, which the routed clock
 # nets beat by different amounts. The plan allows 0.08 ns between branch means; the stage aims
-# at half of that, and trims a branch by its root's 8x load (8x or 16x) and one more 4x
-# buffer after the root.
+# at half of that, and trims a branch by its root's load (4x, 8x or 16x, within a slew cap)
+# and one more 4x buffer after the root.
 source [file join [file dirname $::env(RECIFE_ECO_SCRIPT)] clock_procs.tcl]
 set balance_target 0.04
 
@@ -286,13 +286,46 @@ proc lead_macro_clocks {macro_pins} {
   }
 }
 
-# A root load is 8x or 16x here. In release 1.3's first run a 4x root load on the spectrum branch
-# drove two SRAM clock branches and two register trunks at 0.22 ns at the slow corner, over the
-# SDC's 0.20 ns clock-path limit, which the stage's own slew count does not see.
+# A root load is 4x, 8x or 16x, but 4x or 8x only where the pins it drives stay under
+# root_slew_cap at the slow corner. In release 1.3's first run a 4x root load on the spectrum
+# branch drove two SRAM clock branches and two register trunks at 0.22 ns at the slow corner, over
+# the SDC's 0.20 ns clock-path limit, which the stage's own slew count does not see; with 8x or 16x
+# only, the trim moved a branch in steps too coarse to reach the target in two rounds.
+set root_slew_cap 0.18
+
+# worst slew at the pins that a root load drives, at any loaded corner, in ns
+proc load_slew {load} {
+  set worst 0.0
+  set net [[$load findITerm X] getNet]
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# branches whose root load drives its pins over the cap now
+proc slow_roots {branches} {
+  set slow {}
+  foreach branch [dict keys $branches] {
+    lassign [branch_root $branch] output load
+    set slew [load_slew $load]
+    if {$slew > $::root_slew_cap} {
+      lappend slow $branch
+      puts [format "eco: branch %s, root load %s drives its pins at %.3f ns (cap %.2f ns)" \
+        $branch [[$load getMaster] getName] $slew $::root_slew_cap]
+    }
+  }
+  return $slow
+}
+
 proc balance_branches {branches means} {
-  set sizes {sg13g2_buf_8 sg13g2_buf_16}
+  set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set order [dict keys $means]
   set shifts [dict create]
+  set slews [dict create]
   foreach branch $order {
     lassign [branch_root $branch] output load
     set load_name [$load getName]
@@ -300,6 +333,7 @@ proc balance_branches {branches means} {
     set pins [dict get $branches $branch]
     foreach size $sizes {
       replace_cell $load_name $size
+      dict set slews $branch $size [load_slew $load]
       dict set shifts $branch "0 $size" [expr {[pins_mean $pins] - [dict get $means $branch]}]
       set loads_net [[$output getNet] getName]
       set added [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $loads_net] \
@@ -316,11 +350,30 @@ proc balance_branches {branches means} {
     }
     replace_cell $load_name $size_now
   }
+  # a size whose slew is over the cap is no option; if every size is, the largest stays
+  set allowed [dict create]
+  foreach branch $order {
+    set kept {}
+    foreach size $sizes {
+      if {[dict get $slews $branch $size] <= $::root_slew_cap} {
+        lappend kept $size
+      }
+    }
+    if {![llength $kept]} {
+      set kept [list [lindex $sizes end]]
+    }
+    dict set allowed $branch $kept
+    puts [format "eco: branch %s, root load slews %s ns, allowed %s" $branch \
+      [join [lmap size $sizes {format %.3f [dict get $slews $branch $size]}] /] $kept]
+  }
   set choices [list {}]
   foreach branch $order {
     set longer {}
     foreach choice $choices {
       foreach option [dict keys [dict get $shifts $branch]] {
+        if {[lindex $option 1] ni [dict get $allowed $branch]} {
+          continue
+        }
         lappend longer [concat $choice [list $option]]
       }
     }
@@ -382,8 +435,10 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     puts [format "eco: branch %s, %d registers, mean clock arrival %.3f ns" $branch [llength $pins] [dict get $means $branch]]
   }
   set spread [branch_spread $means]
-  set balanced [expr {$spread <= $balance_target}]
-  puts [format "eco: round %d, branch means %.3f ns apart (target %.2f ns)" $round $spread $balance_target]
+  set slow [slow_roots $branches]
+  set balanced [expr {$spread <= $balance_target && ![llength $slow]}]
+  puts [format "eco: round %d, branch means %.3f ns apart (target %.2f ns), %d root loads over the slew cap" \
+    $round $spread $balance_target [llength $slow]]
   set macro_pins [macro_clock_pins]
   set lead [least_lead $macro_pins]
   set leading [expr {$lead >= $lead_target}]
