@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/recife_sme_150.toml
 SIGNOFF_CORES ?= 7
 UNIT_RUNNERS = $(filter-out tests/unit/common.sh,$(sort $(wildcard tests/unit/*.sh)))
 
-.PHONY: cases cases-check model-check unit unit-faults xcheck whitener-regression bench signoff-ci early ci ci-sources ci-flow faults
+.PHONY: cases cases-check model-check unit unit-faults xcheck whitener-regression bench signoff-ci early ci ci-sources ci-flow ci-placed ci-placed-checks faults
 
 # test cases from the reference model
 cases:
@@ -94,11 +94,17 @@ ci-sources:
 	$(MAKE) unit-faults
 	$(MAKE) signoff-ci
 
+# The flow line: the CI checks' faults read the globally placed database while placement goes on,
+# and the early sign-off runs beside the floorplan and spare checks of the placed database.
 ci-flow:
 	$(MAKE) flow-ci
-	$(MAKE) flow-ci-faults
+	$(MAKE) --no-print-directory -j 2 --output-sync=target flow-ci-faults ci-placed
+
+ci-placed:
 	$(MAKE) place
-	$(MAKE) early
+	$(MAKE) --no-print-directory -j 2 --output-sync=target early ci-placed-checks
+
+ci-placed-checks:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-faults
 	$(MAKE) spare-check OWN_ODB=$(PLACED_ODB)
