@@ -389,11 +389,16 @@ change a net under cells that keep their place. ``make signoff`` runs it after t
 
 The same stage balances the core clock's branches on its extraction. The routed clock nets beat the
 placement estimate by different amounts in different branches, so branches balanced at the tree
-stage drifted 0.13 ns apart once routed. When the branch means lie more than 0.04 ns apart (half
-the plan's 0.08 ns), the stage tries, for each branch, its root's 8x load as a 4x, 8x or 16x buffer,
-each with and without one more 4x buffer after the root, measures each trial on the extracted
-timing, keeps the combination that leaves the least spread, and reroutes those nets in the same
-round. A round that leaves the spread over 0.04 ns counts as not clean.
+stage drifted 0.13 to 0.18 ns apart once routed. When the branch means lie more than 0.06 ns apart
+(three quarters of the plan's 0.08 ns), the stage tries, for each branch, its root's load as a 4x,
+8x or 16x buffer, each with and without one more 4x buffer after the root, measures each trial on
+the extracted timing, keeps the combination that leaves the least spread, and reroutes those nets
+in the same round. A size that drives the root net's pins over 0.18 ns at the slow corner is no
+option (the constraints allow 0.20 ns on clock paths), and a root load over that counts as
+unbalanced. A round that leaves the spread over 0.06 ns, or a root load over 0.18 ns, counts as not
+clean. The target was 0.04 ns until release 1.3: on its layout each trim landed up to 0.013 ns from
+its expected spread, and two rounds aimed at 0.04 ns from 0.058 ns ended at 0.056 ns with a 4x
+buffer added on every branch and 0.085 ns less setup slack (run record "Release 1.3").
 
 It also measures each SRAM's lead over its read registers. On the clean run of f9aa3ef routing
 left ``ct_bank0``'s ``A_CLK`` 0.599 ns ahead at the slow corner, 1 ps under the plan's 0.6 ns,

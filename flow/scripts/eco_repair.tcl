@@ -90,10 +90,13 @@ proc eco_clean {state} {
 
 # The branches of the core clock are balanced on placement estimates, which the routed clock
 # nets beat by different amounts. The plan allows 0.08 ns between branch means; the stage aims
-# at half of that, and trims a branch by its root's load (4x, 8x or 16x, within a slew cap)
-# and one more 4x buffer after the root.
+# at 0.06 ns, and trims a branch by its root's load (4x, 8x or 16x, within a slew cap) and one
+# more 4x buffer after the root. A trim lands within about 0.013 ns of its expected spread; on
+# release 1.3's layout two more rounds towards 0.04 ns left the spread at 0.056 ns, added a 4x
+# buffer to every branch and cost 0.085 ns of setup slack, so the target keeps room to the plan's
+# limit and no more.
 source [file join [file dirname $::env(RECIFE_ECO_SCRIPT)] clock_procs.tcl]
-set balance_target 0.04
+set balance_target 0.06
 
 proc branch_pins {} {
   set branches [dict create]
