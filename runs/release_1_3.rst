@@ -178,6 +178,53 @@ the flow's repairs do not read, and ``make stage-margins`` run again with them p
 inside the window: -146, -155, -155 and -148 ps from sign-off. The release run will judge them again
 on a fresh build.
 
+Post-route trim with a slew cap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The post-route stage of 8ea21e4 offers 4x, 8x and 16x root loads again, but drops a size that drives
+the root net's pins over 0.18 ns at the slow corner, and counts a root load over that as unbalanced.
+It ran on the same ``6_final.odb`` into a variant of its own (``make eco ECO_VARIANT=final_slew
+FLOW_CPUS=7-13``, seven threads), and was stopped in its fourth extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Extracted setup, hold (ns)
+     - Branch means apart (ns)
+     - Root-load slews at 4x, 8x, 16x, spectrum branch (ns)
+     - Trim chosen
+   * - 1
+     - -0.361, +0.049
+     - 0.179
+     - 0.209, 0.117, 0.072: 4x dropped
+     - free-running 8x; front-end 8x and a 4x buffer; FFT 4x; spectrum 8x and a 4x buffer;
+       0.051 ns expected
+   * - 2
+     - +0.131, +0.051
+     - 0.058
+     - 0.220, 0.122, 0.075
+     - front-end 4x; FFT 8x and a 4x buffer; spectrum 16x and a 4x buffer; 0.045 ns expected
+   * - 3
+     - +0.046, +0.028
+     - 0.056
+     - 0.217, 0.125, 0.081
+     - a 4x buffer added to every branch, 0.047 ns expected
+   * - 4
+     - stopped during routing
+     -
+     -
+     -
+
+The cap kept the spectrum branch off the 4x load in every round; the worst root load chosen drove
+its pins at 0.146 ns (FFT, 4x). Each trim landed 0.007 to 0.013 ns from its expectation, so the rounds
+aimed at the stage's 0.04 ns target did not reach it, and round 2's trim moved the branches against
+each other and cost 0.085 ns of setup and 0.023 ns of hold. The stage now aims at 0.06 ns (db813b3),
+three quarters of the plan's 0.08 ns: on this database it then stops after round 1, in round 2's state
+above. That is what the release run builds, since its flow databases equal the working build's
+(``3_place.odb`` and ``4_1_cts.odb`` compared by md5 in a clone of 8ea21e4 that was stopped after the tree
+stage, when the target changed).
+
 CI
 --
 
@@ -191,13 +238,11 @@ Not run or not checked
 * No ``make signoff`` from a fresh clone of a release commit, no ``--release`` run, no ``make faults``
   on this build. The spare check's two faults ran in CI (placed database); ``make pin-table-fault``
   ran on this build's abstract and was caught.
-* The post-route change committed after this run (8x or 16x root loads in the trim) was started
-  once on the same ``6_final.odb`` into a variant of its own (``make eco ECO_VARIANT=final_trim``) and
-  had not ended when this was written. With 8x and 16x loads only, its trim expected 0.059 ns after
-  round 1, measured 0.054 ns in round 2 against its 0.04 ns target, and was trimming a third time, adding
-  a 4x buffer to every branch. The plan's limit is 0.08 ns, but the coarser trim converges slowly; a
-  trim that keeps a 4x root load only where the net's slew stays under 0.20 ns may serve better. No
-  sign-off or clock-slew check has been run on that variant.
+* The 8x/16x-only trim (e52b71d) was started once on the same ``6_final.odb`` into a variant of its
+  own (``make eco ECO_VARIANT=final_trim``) and stopped unfinished: it expected 0.059 ns after
+  round 1, measured 0.054 ns in round 2 against its 0.04 ns target, and was trimming a third time,
+  adding a 4x buffer to every branch. It was replaced by the slew-capped trim above. Neither variant
+  had a sign-off or clock-slew run.
 * The layout picture is of this run's layout.
 * Density is not checked by sign-off and no metal fill is drawn; the SRAMs are black boxes in DRC and
   LVS. IR drop, idle power and current density are typical-corner estimates.

@@ -39,3 +39,4 @@ release_1_2,release 1.2 patch,sign-off,0.145,0.000,0.040,0,0,812545,58164,fresh 
 trial_150_place,release 1.2 fold,detailed placement,-0.049,-0.243,n/a,n/a,n/a,794722,57038,150 MHz trial: synthesis and placement at 6.667 ns with the release 1.1 flow; worst misses in whitener and moment under 1% of the period; no RTL change asked for
 trial_150_signoff,release 1.2 fold,sign-off,0.153,0.000,0.033,0,0,823883,59230,150 MHz trial layout without spares or REVISION: SIGNOFF FAIL recife_sme_150 29 passed failed record only (no row yet); 55.70 mW
 release_1_3_working,release 1.3 freeze (32d5746),sign-off,0.112,0.000,0.053,0,0,830689,59836,working build: flow of 882eb1b and post-route stage of 2e9239a; SIGNOFF PASS recife_sme_150 29 and recife_sme 29 with --record; 55.77 mW at 150 MHz and 50.23 mW at 135 MHz (setup +0.852 ns); own checks: clock-slew missed 5 pins at 222 ps; stage margins rederived
+release_1_3_eco_slew,release 1.3 freeze (32d5746),post-route stage,0.131,n/a,0.051,0,n/a,n/a,n/a,slew-capped branch trim (8ea21e4) on the working build 6_final.odb; round 2 extraction shown: branch means 0.058 ns apart and no root load over 0.18 ns; round 3 (aimed at 0.04 ns) fell to +0.046 setup and +0.028 hold at 0.056 ns; stopped in round 4; stage target set to 0.06 ns (db813b3)
