@@ -13,11 +13,11 @@ recife_sme,exceptions,17
 recife_sme,hold_slack_ns,0.053091
 recife_sme,max_delays_ns,49.707
 recife_sme,period_ns,7.407
-recife_sme,power_mw,50.227
-recife_sme,setup_slack_ns,0.851905
+recife_sme,power_mw,50.2264
+recife_sme,setup_slack_ns,0.864914
 recife_sme,synth_cells,102203
 recife_sme,timed_endpoints,27567
-recife_sme,wire_length_um,2.17904e+06
+recife_sme,wire_length_um,2.17901e+06
 recife_sme_150,bench_gate_cycles,256
 recife_sme_150,bench_idle_end_ns,60447
 recife_sme_150,bench_idle_start_ns,40446
@@ -32,8 +32,8 @@ recife_sme_150,exceptions,17
 recife_sme_150,hold_slack_ns,0.053091
 recife_sme_150,max_delays_ns,48.967
 recife_sme_150,period_ns,6.667
-recife_sme_150,power_mw,55.7722
-recife_sme_150,setup_slack_ns,0.111905
+recife_sme_150,power_mw,55.7716
+recife_sme_150,setup_slack_ns,0.124914
 recife_sme_150,synth_cells,102203
 recife_sme_150,timed_endpoints,27567
-recife_sme_150,wire_length_um,2.17904e+06
+recife_sme_150,wire_length_um,2.17901e+06
