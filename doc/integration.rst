@@ -17,25 +17,18 @@ time with (Clocks). On main, ``make signoff`` builds the layout and then runs th
 grades side by side. Release 1.2 is still built from its commit (``git checkout 00cd8a8``, then
 ``make signoff``).
 
-Every figure of release 1.3 below comes from the release 1.3 working-build run (run record Release
-1.3), called the release 1.3 run here. It is the first run of the release 1.3 base, made in the
-working tree, and no run from a fresh clone has been made yet. In that run the sign-off passed at
-both grades on the one final database, with 29 checks passed in each. After its sign-off, the 150 MHz line ran the
-project's own checks. ``make scan-shift``, ``make clock-lead``, ``make rc-correlation`` and the
-four-state reset check (``make xcheck``) passed. ``make clock-slew`` failed at the slow corner
-(Clocks), and ``make own-checks`` stopped there, so ``make tm2-spacing``, ``make current-density`` and
-``make spare-check`` were run one by one on the same layout afterwards, and passed. ``make idle-power``
-was run again at the 150 MHz period after the line's own run had taken the testbench's default of
-7.407 ns. ``make stage-margins`` failed on release 1.1's synthesis margin, and passed with the margins
-derived from this run, a flow setting that does not reach the block's ports. The hand-off views and
-their checks ended after these notes were written: ``make views-check`` passed 55 of 55 checks, the
-135 MHz functional constraints view included, and ``make pin-table-check`` found the abstract's 208
-pins and 276 shapes equal to release 1.2's, in the same order. The figures of the views are not copied
-into these notes yet, so the tables below give no figure from the release 1.3 views. Figures of release
-1.2 are given only beside those of release 1.3, for comparison, and are labelled as release 1.2's.
-Where the release 1.3 run did not measure a figure, these notes say so. Figures marked *estimate*
-rest on the typical corner alone or on the SRAMs' abstract views. Targets come from the
-specification and are final.
+Every figure of release 1.3 below comes from the release run (run record "Release 1.3", The release
+run). It was one ``make signoff`` in a fresh clone of commit db813b3, which built the layout, signed
+it off at both grades on the one final database and then ran every own check of the 150 MHz line on
+that database. Both grades gave SIGNOFF PASS, with 28 checks passed in each and none failed. The
+150 MHz line then passed ``make scan-shift``, ``make idle-power`` at 6.667 ns, ``make clock-slew``,
+``make tm2-spacing``, ``make current-density``, ``make spare-check``, ``make clock-lead``,
+``make rc-correlation``, ``make stage-margins``, the four-state reset check (``make xcheck``) and the
+whitener regression. It wrote the hand-off views, ``make views-check`` passed 55 of 55 checks, and
+``make pin-table-check`` passed. Figures of release 1.2 are given only beside those of release 1.3,
+for comparison, and are labelled as release 1.2's. Where the release run did not measure a figure,
+these notes say so. Figures marked *estimate* rest on the typical corner alone or on the SRAMs'
+abstract views. Targets come from the specification and are final.
 
 Changes from release 1.2
 ------------------------
@@ -75,27 +68,30 @@ faster grade, and its new layout moves the clock insertion delays and the port t
      - 4,971
    * - mean arrival of ``clk`` at its registers, slow corner
      - 2.111 ns
-     - 2.234 ns
+     - 2.221 ns
    * - insertion delay of ``clk`` in the timing model, slow corner, at most
      - 2.351 ns
-     - not measured
+     - 2.460 ns
+   * - moment stream in the timing model, slow corner, largest clock to output and largest hold
+     - 3.537 ns and 1.066 ns
+     - 4.141 ns (``m_valid``) and 1.572 ns (``m_ready``)
 
 Software tells release 1.3 from earlier releases by ``REVISION`` (Identification). ``ID`` is
 unchanged, and releases 1.0 to 1.2 answer a read of 0x050 with 0 and ``apb_pslverr`` high, so
 software that reads ``REVISION`` on an older block must accept that error.
 
-The ports, the pins and their order, the outline and the supply pins are meant to be release
-1.2's, and ``make pin-table-check`` compares the abstract with release 1.2's shape for shape
-(Checking the views). It had not run in the release 1.3 run, so the pins of release 1.3 are not yet
-checked against release 1.2's. The port budgets in nanoseconds, the modes, the resets, the corners and the OCV
-derates are those of release 1.2.
+The ports, the pins and their order, the outline and the supply pins are release 1.2's. In the
+release run ``make pin-table-check`` found the abstract's outline, its 208 pins and their 276 shapes
+equal to release 1.2's, in the same order (Checking the views). The port budgets in nanoseconds, the
+modes, the resets, the corners and the OCV derates are those of release 1.2.
 
 The clock tree and the placement are new, so the clock arrivals and every arc of the timing models
 have moved (Clocks, Port timing). A chip tree balanced to release 1.2's model must be balanced
-again. Note that the name ``recife_sme_func.sdc`` now stands for the 150 MHz grade, so a 135 MHz
-chip that timed with release 1.2's view must take ``recife_sme_func_135.sdc`` instead. Scan patterns
-must be generated again on the release 1.3 netlist, because the chains were stitched again on the
-new placement.
+again. The moment stream moved most. At the slow corner its largest clock to output is 0.60 ns
+later than release 1.2's, and ``m_ready`` needs 0.51 ns more hold. Note that the name
+``recife_sme_func.sdc`` now stands for the 150 MHz grade, so a 135 MHz chip that timed with
+release 1.2's view must take ``recife_sme_func_135.sdc`` instead. Scan patterns must be generated
+again on the release 1.3 netlist, because the chains were stitched again on the new placement.
 
 Outline and pins
 ----------------
@@ -111,11 +107,12 @@ Outline and pins
      - 1,736.64 × 1,232.28 µm (1.409:1), 10.08 µm in from the west and east edges, 11.34 µm in
        from the south and north edges
    * - cells
-     - 59,836 standard cells with 830,689 µm² of cell area (goal 870,000 µm²), and six SRAM
-       macros. The number of fill cells was not measured.
+     - 59,836 standard cells with 830,689 µm² of cell area (goal 870,000 µm²), six SRAM macros,
+       and 88,254 fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells), counted in
+       the release run's final database
 
-The pin positions below are those of release 1.2's abstract. Release 1.3 is built to keep them,
-but ``make pin-table-check`` had not compared its abstract with them in the release 1.3 run. Every signal pin sits on the die edge. The south edge has none.
+The pin positions below are those of the release run's abstract, which ``make pin-table-check``
+found equal to release 1.2's. Every signal pin sits on the die edge. The south edge has none.
 
 .. list-table::
    :header-rows: 1
@@ -143,15 +140,14 @@ The block expects each input to be driven like ``sg13g2_buf_4`` and each output 
 Power
 -----
 
-In release 1.2's abstract, which release 1.3 is built to keep, the supply pins are the block's
-TopMetal1 straps: 35 for ``VDD`` and 35 for ``VSS``, each 4.0 µm
+The supply pins are the block's TopMetal1 straps, 35 for ``VDD`` and 35 for ``VSS``, each 4.0 µm
 wide, running north to south from y = 11.12 µm to y = 1,243.84 µm. The seven ``VSS`` straps from
 x = 736.675 µm to x = 1,041.335 µm reach a little further, from y = 10.71 µm to y = 1,244.25 µm. The
 straps alternate, so each net has a strap every 50.11 µm and the two nets are 25.055 µm apart. The
 first ``VDD`` strap is centred at x = 12.08 µm and the first ``VSS`` strap at x = 37.135 µm. The SRAM
 array supply (``VDDARRAY!``) is joined to ``VDD`` inside the block. The block draws nothing on
-TopMetal2. ``make pin-table-check`` compares these pins too, and had not run
-in the release 1.3 run.
+TopMetal2. ``make pin-table-check`` compares these pins too, and in the release run found them
+equal to release 1.2's.
 
 Your TopMetal2 straps must run east to west across the block and drop TopVia2 arrays onto every
 TopMetal1 pin they cross. The block's IR-drop figure assumes one strap for each net every 100.8 µm,
@@ -195,8 +191,8 @@ differs between the grades on the same layout.
      - 50.23 mW (goal 59.0 mW), *estimate*
      - sign-off ``power``
 
-``make idle-power`` ran on the final netlist of the release 1.3 run with sign-off's typical
-parasitics and the workload at 6.667 ns.
+``make idle-power`` ran on the final netlist of the release run with sign-off's typical parasitics
+and the workload at 6.667 ns.
 
 .. list-table::
    :header-rows: 1
@@ -249,25 +245,26 @@ Each clock has a buffered tree inside the block, and each clock pin drives only 
 clock gates and the root of the free-running registers are placed near the centre of the registers
 that they reach. Below them the tree has 16x roots, 8x levels every 200 µm and 4x leaves on up to
 eight sinks, with no dummy loads or delay chains. The four branches are balanced once the tree is
-built and again after routing, on the extracted parasitics. In the release 1.3 run their mean arrivals at the slow corner lie 0.035 ns
-apart, against the plan's 0.08 ns (0.015 ns at the fast corner, ``make clock-lead``). The floorplan document
+built and again after routing, on the extracted parasitics. In the release run their mean arrivals
+lie 0.058 ns apart at the slow corner and 0.029 ns apart at the fast one, against the plan's
+0.08 ns and the post-route stage's aim of 0.06 ns (``make clock-lead``). The floorplan document
 gives the tree in full (Recife-SME floorplan, Clock tree).
 
 The SRAM clock pins are moved up the tree on purpose, so that each macro is clocked at least 0.6 ns
 before its read registers at the slow corner and 0.2 ns at the fast one, and they set the smallest
-insertion delay of ``clk``. In the release 1.3 run the leads are 0.629 to 0.826 ns at the slow corner and
-0.253 to 0.323 ns at the fast one (``make clock-lead``).
+insertion delay of ``clk``. In the release run the leads are 0.629 to 0.826 ns at the slow corner
+and 0.255 to 0.323 ns at the fast one (``make clock-lead``).
 
 The port budgets count from the mean clock arrival at the block's registers. The table gives the
 insertion delay that the timing model carries (its clock tree path arcs, rising edge) and the spread
 of clock arrival at the registers and clock gates on port paths, both from the clock pin with no
 driving cell, and the mean arrival as sign-off measures it, with the constraints' ``sg13g2_buf_4``
 at the clock pin. None of them has OCV derate. The last column is sign-off's skew of the port
-registers against that mean, which may be at most 0.5 ns for ``clk`` and 0.6 ns for ``apb_pclk``.
-The mean arrival and the skew are the same at both grades, since the clock period does not enter
-them. The insertion delay, the spread at the port endpoints and the pin capacitance come from the timing
-models and their check, which had not been made in the release 1.3 run, so they were not measured.
-The mean arrival and the skew are sign-off's in the release 1.3 run.
+registers against that mean in the functional mode, which may be at most 0.5 ns for ``clk`` and
+0.6 ns for ``apb_pclk``. The mean arrival and the skew are the same at both grades, since the clock
+period does not enter them. The insertion delay, the spread at the port endpoints and the pin
+capacitance are those of the release run's timing models as ``make views-check`` read them, and the
+mean arrival and the skew are sign-off's in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -281,65 +278,112 @@ The mean arrival and the skew are sign-off's in the release 1.3 run.
      - Port skew (ns)
    * - ``clk``
      - slow
-     - not measured
-     - not measured
-     - 2.234
-     - not measured
-     - 0.217
+     - 1.136 to 2.460
+     - 2.126 to 2.388
+     - 2.221
+     - 0.0108
+     - 0.205
    * - ``clk``
      - typical
-     - not measured
-     - not measured
-     - 1.391
-     - not measured
-     - 0.133
+     - 0.720 to 1.542
+     - 1.330 to 1.485
+     - 1.383
+     - 0.0111
+     - 0.125
    * - ``clk``
      - fast
-     - not measured
-     - not measured
-     - 0.929
-     - not measured
-     - 0.077
+     - 0.486 to 1.024
+     - 0.892 to 0.975
+     - 0.922
+     - 0.0114
+     - 0.066
    * - ``apb_pclk``
      - slow
-     - not measured
-     - not measured
+     - 0.985 to 1.094
+     - 0.320 to 1.068
      - 1.091
-     - not measured
+     - 0.0108
      - 0.016
    * - ``apb_pclk``
      - typical
-     - not measured
-     - not measured
+     - 0.627 to 0.694
+     - 0.205 to 0.676
      - 0.691
-     - not measured
+     - 0.0110
      - 0.008
    * - ``apb_pclk``
      - fast
-     - not measured
-     - not measured
+     - 0.436 to 0.473
+     - 0.143 to 0.460
      - 0.471
-     - not measured
+     - 0.0114
      - 0.006
 
-Over all of its registers, ``clk`` spreads by 0.548 ns at the slow corner (sign-off).
+The earliest ``apb_pclk`` port endpoint is the APB clock gate, whose enable is ``apb_psel``. It sits
+near the root of the tree, ahead of the APB registers. Over all of its registers, ``clk`` spreads by
+0.548 ns at the slow corner (sign-off).
 
 Balance your tree to the block's clock pins with this insertion delay, so that the port budgets
 below hold at your registers too. ``clk`` enters at the north edge at the die's centre line.
-Because the tree is new, a chip tree balanced to release 1.2's model must be balanced again to release
-1.3's. The mean arrival of ``clk`` at its registers moved from release 1.2's 2.111 ns to 2.234 ns at
-the slow corner (sign-off, release 1.3 run), 0.12 ns later.
+Because the tree is new, a chip tree balanced to release 1.2's model must be balanced again to
+release 1.3's. At the slow corner the model's largest insertion delay of ``clk`` moved from
+release 1.2's 2.351 ns to 2.460 ns, and the mean arrival at its registers from 2.111 ns to
+2.221 ns, both about 0.11 ns later.
 
-With the ``sg13g2_buf_4`` drive that the constraints assume, each clock pin sees up to 36.0 ps of
-transition at the slow corner. Inside the block, five clock-path pins exceed the constraints' 0.20 ns
-limit at the slow corner, by up to 22.4 ps: the inputs of two buffers of SRAM clock branches
-(``clkmacro_1721787`` and ``clkmacro_1921789``, 222.4 ps), of ``clkbuf_0_spectrum_clk`` (221.1 ps) and
-of ``clkbuf_regs_3_`` (219.9 ps), and the output of ``clkgate_421774`` (219.6 ps). ``make clock-slew``
-therefore failed in the release 1.3 run. At the slow corner the clock pins of the registers see at
-most 113.0 ps and those of the SRAMs 85.2 ps, within the 0.2 ns at which the SRAM read budget takes
-the macros' clock-to-output. The worst clock-path transition is 142.6 ps at the typical corner and
-93.7 ps at the fast one. Sign-off's own slew check, at the typical corner alone, read 81.28 ps against 150 ps on
-the clock pins of the registers.
+The constraints limit the transition on clock paths to 0.20 ns. ``make clock-slew`` read it at every
+pin of both trees (7,318 pins) in both modes at the three corners of the release run, and every pin
+is within the limit. The worst is 177.2 ps at the slow corner, at the input of
+``clkbuf_5_8_0_fft_clk_regs`` in the FFT branch. The table gives the worst pin of each kind, which is
+the same in the functional and shift modes. With the ``sg13g2_buf_4`` drive that the constraints
+assume, each clock pin sees up to 36.0 ps at the slow corner.
+
+.. list-table:: Worst clock-path transition, ``make clock-slew``, release run (ps)
+   :header-rows: 1
+
+   * - Pin
+     - Slow
+     - Typical
+     - Fast
+   * - clock port
+     - 36.0
+     - 22.5
+     - 15.0
+   * - tree buffer input
+     - 177.2
+     - 116.5
+     - 81.2
+   * - tree buffer output
+     - 165.4
+     - 100.3
+     - 59.9
+   * - clock gate input
+     - 82.6
+     - 58.2
+     - 44.0
+   * - clock gate output
+     - 77.2
+     - 51.1
+     - 34.8
+   * - SRAM clock pin
+     - 85.0
+     - 53.6
+     - 35.9
+   * - register clock pin
+     - 113.0
+     - 81.3
+     - 65.8
+   * - antenna diode
+     - 93.3
+     - 61.1
+     - 42.4
+
+The post-route stage sizes the root load of each ``clk`` branch as a 4x, 8x or 16x buffer and
+takes no size that drives the root net's pins over 0.18 ns at the slow corner (Recife-SME
+floorplan, Routing layers). In the release run the FFT branch has a 4x root load and the pins of
+its root net read 144.3 ps at most, and the spectrum branch has an 8x one at 122.2 ps. The SRAM
+clock pins, at 85.0 ps, stay well within the 0.2 ns at which the SRAM read budget takes the macros'
+clock-to-output. Sign-off's own slew check, at the typical corner alone, read 81.27 ps against
+150 ps on the clock pins of the registers.
 
 Latency
 -------
@@ -347,7 +391,7 @@ Latency
 The datapath is release 1.2's, so the latency in cycles of ``clk`` is unchanged and its time scales
 with the grade's period. It is counted from the handshake of a gate's last sample to the handshake
 of the gate's moment word, with ``m_ready`` held high. The testbench runs ``clk`` at 6.667 ns in
-both grades' sign-off, and the cycle counts below are its figures in the release 1.3 run. A gate
+both grades' sign-off, and the cycle counts below are its figures in the release run. A gate
 leaves every 256 cycles.
 
 .. list-table::
@@ -408,13 +452,9 @@ therefore leaves the block 0.74 ns less inside each port path of ``clk`` than th
      - 9.0 (10.0 in shift)
 
 At 150 MHz the worst setup path of the block is a port path. It runs from ``m_ready`` to the output
-register ``m_data[38]`` and keeps +0.112 ns at the slow corner with the full 3.3 ns input budget
-(sign-off, release 1.3 run), and +0.852 ns at 135 MHz. Keep ``m_ready`` within its budget, since
-the block has little to give on that path at 150 MHz.
-
-The timing model states the same ports against the block's clock pins. Its setup, hold and
-clock-to-output figures by interface were not measured in the release 1.3 run, because the models
-had not been written.
+register ``m_data[38]`` and keeps +0.125 ns at the slow corner with the full 3.3 ns input budget
+(sign-off, release run), and +0.865 ns at 135 MHz. Keep ``m_ready`` within its budget, since the
+block has little to give on that path at 150 MHz.
 
 .. list-table:: Worst slack of the block, over the three corners (ns)
    :header-rows: 1
@@ -423,17 +463,67 @@ had not been written.
      - Setup
      - Hold
    * - functional, 150 MHz
-     - +0.112
+     - +0.125
      - +0.053
    * - functional, 135 MHz
-     - +0.852
+     - +0.865
      - +0.053
    * - shift
-     - +2.768
+     - +2.782
      - +0.053
 
-Each grade's figures come from its own sign-off configuration in the release 1.3 run. The slack read
-with the SDC, netlist and SPEF views of release 1.3 was not measured.
+Each grade's figures come from its own sign-off configuration in the release run. The worst hold
+path is the same in every mode, from ``apb_pwdata[5]`` at the fast corner.
+
+The timing model states the same ports against the block's clock pins. Its largest figures by
+interface are below (ns), as ``make views-check`` read them from the release run's models. A setup
+or hold figure is the margin that the data needs at the port before or after the clock edge at the
+clock pin, and a negative setup figure means that the data may arrive after that edge. Clock to
+output is taken at the 20 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup, slow
+     - Hold, slow
+     - Hold, fast
+     - Clock to output, slow
+     - Clock to output, fast
+   * - sample stream
+     - -0.513
+     - 1.231
+     - 0.509
+     - 3.761
+     - 1.480
+   * - moment stream
+     - 0.427
+     - 1.572
+     - 0.653
+     - 4.141
+     - 1.611
+   * - APB
+     - 0.480
+     - 0.764
+     - 0.327
+     - 2.068
+     - 0.827
+   * - scan
+     - -0.540
+     - 1.384
+     - 0.626
+     - 3.864
+     - 1.505
+
+The largest clock to output of the moment stream is that of ``m_valid``, about 1.2 ns later than
+the latest ``m_data`` bit (2.982 ns at the slow corner).
+
+Timed with the SDC, netlist and SPEF views, the block reads sign-off's worst setup slack of the table
+above in every mode. The views read +0.052 ns of hold slack in every mode, 1.4 ps less than
+sign-off's +0.053 ns, and the project's SDC read with the same three corners gives the same
++0.052 ns. The path starts at ``apb_pwdata[5]``, a port, so its budget counts from a reference
+register, which a three-corner session fixes for all corners and sign-off picks at each corner
+(Hand-off views).
 
 Resets
 ------
@@ -482,9 +572,11 @@ Each bit of ``RELEASE`` reads one of two tie cells placed side by side, an ``sg1
 ``sg13g2_tielo``. A later metal-only release moves the bit's connection to the other cell of its pair,
 so ``REVISION`` always names the metal set of the block that you hold. ``REVISION`` adds no
 flip-flop, since the field feeds the read multiplexer of ``apb_prdata``, which is registered as
-before. In the release 1.3 run, sign-off's equivalence checks proved the outputs and register next states
-of the final netlist equal to those of the RTL, which wires ``RELEASE`` to 0x13. The check of the
-tie pairs on the layout (``make spare-check``) did not run.
+before. In the release run, sign-off's equivalence checks proved the outputs and register next
+states of the final netlist equal to those of the RTL, which wires ``RELEASE`` to 0x13. On the final
+layout ``make spare-check`` found the eight pairs fixed and dont_touch, each in one row with its
+cells at most four sites apart, and exactly one cell of each pair wired to its load, which reads
+0x13.
 
 Scan
 ----
@@ -527,7 +619,7 @@ one buffer, and no chain crosses between the clocks.
 To shift, hold ``scan_mode`` high for the whole test, raise ``scan_en``, and run both clocks at
 25 MHz. ``scan_en`` selects shift and opens every clock gate, and ``scan_mode`` bypasses the reset
 synchronizers, so both resets then reach every flip-flop directly and must be held inactive while you
-shift and capture. In functional operation tie ``scan_mode`` and ``scan_en`` low. In the release 1.3
+shift and capture. In functional operation tie ``scan_mode`` and ``scan_en`` low. In the release
 run, ``make scan-shift`` shifted 128 bits through each chain of the routed netlist without a
 mismatch, and the chain lengths above are its own.
 
@@ -575,10 +667,12 @@ The 63 groups hold 630 spare cells and 189 tie cells. Every input is tied low by
 own group and every output is left open, so a spare cell draws only leakage. A spare flip-flop's
 clock, data and reset pins are tied low, so it is held in reset and is no sink of the clock tree.
 The cells are fixed and marked dont_touch, and scan stitching, timing repair and power recovery leave
-them alone. In the release 1.3 run the flow placed the 63 groups before global placement, 16 of them
-moved 50 to 63 µm off their grid points by the macros. ``make spare-check``, which checks the groups,
-their mix, their distance to every point of the rows and the revision pairs on the final layout, did
-not run in that run, so none of these is measured on the final layout.
+them alone. In the release run the flow placed the 63 groups before global placement, 16 of them
+moved 50 to 63 µm off their grid points by the macros. ``make spare-check`` then passed on the final
+layout. It found all 63 groups with the mix above, 630 spare cells and 189 tie cells (1.05% of the
+59,811 placed standard cells that it counts), every cell fixed and dont_touch, every input on its
+group's tie cell, every output open, and no spare flip-flop on a scan chain. The point of the rows
+farthest from a group centre lies 130.9 µm from it, against the 150 µm limit.
 
 A metal-only change works on the routed database and changes only the wiring. It takes the spare
 cells nearest the fix off their tie net, wires them into the logic, routes the changed nets again and
@@ -600,19 +694,18 @@ The macros' BIST ports are tied inactive inside the block: ``A_BIST_EN``, ``B_BI
 clocks, enables, addresses, data and masks are all 0. The bit masks ``A_BM`` and ``B_BM`` are all 1,
 and ``A_DLY`` and ``B_DLY`` are 1, as the macro's datasheet asks. None of these pins reaches a block
 port, so the chip cannot run the macros' BIST, and the SRAM arrays are tested only through the
-functional ports. In the release 1.3 run, sign-off's equivalence check proved all 1,540 macro inputs
+functional ports. In the release run, sign-off's equivalence check proved all 1,540 macro inputs
 equal to the synthesized netlist.
 
 Halos and keep-outs
 -------------------
 
-The abstract obstructs Metal1 to TopMetal1 over the outline. How much of the outline it covers in
-release 1.3 was not measured, because the LEF view had not been written in the release 1.3 run. Any
-strip of the outline that it leaves open holds no shape of the block, but keep your own wiring below
-TopMetal2 out of it too, because the outline is the block's own. The strip below holds no shape of the block, but keep your own wiring below TopMetal2
-out of it too, because the block's outline is its own. Keep your cells out of the outline. Leave room
-outside the west, east and north edges for the wires into 37, 66 and 103 pins at the pitches above.
-TopMetal2 over the block is yours, for the supply straps and for signals, within TM2.bR.
+The abstract of the release run obstructs Metal1 to TopMetal1 over the whole outline above
+y = 10.71 µm, 99.1% of it. The strip below holds no shape of the block, but keep your own wiring
+below TopMetal2 out of it too, because the block's outline is its own. Keep your cells out of the
+outline. Leave room outside the west, east and north edges for the wires into 37, 66 and 103 pins at
+the pitches above. TopMetal2 over the block is yours, for the supply straps and for signals, within
+TM2.bR.
 
 Inside the block every SRAM has a hard placement keep-out of 10 µm on its short sides and 5 µm along
 its long sides, clipped at the core edge, and the channels between the two north strips and between
@@ -620,7 +713,7 @@ the two south strips carry soft blockages. The corner-turn banks face each other
 18 rows (68.04 µm). The channel lies inside the block and does not change the outline, the pins or
 the abstract.
 
-The abstract carries no antenna figures. In the release 1.3 run, sign-off found no net inside the
+The abstract carries no antenna figures. In the release run, sign-off found no net inside the
 block that breaks an antenna rule. Put an antenna diode (``sg13g2_antennanp``) beside every gate that
 a block output drives and at each block input that a long net reaches, and check antennas on the
 chip's GDS, where the block's own wires are visible.
@@ -633,9 +726,8 @@ Hand-off views
 ``make views-check`` checks them. Both run in the 150 MHz line of ``make signoff``, after the
 project's own checks. Release 1.2's views come from the ECO's database at commit 00cd8a8, where
 ``make window-views`` writes them into ``build/views_window/``. The views are built, never committed.
-In the release 1.3 run the views had not been written when these notes were taken from it, so the
-figures that would come from them are given as not measured. The standard cells are timed with the run-time platform's Liberty, which is the one the
-flow and sign-off use.
+The views of release 1.3 in these notes are those of the release run. The standard cells are timed
+with the run-time platform's Liberty, which is the one the flow and sign-off use.
 
 .. list-table::
    :header-rows: 1
@@ -699,8 +791,9 @@ nearest the mean clock arrival and counts every port budget from that register's
 session that read the project's SDC with the tree built and with all three corners loaded. Each
 budget therefore counts from one register for all corners, the one nearest the mean at all three at
 once, while sign-off picks a register at each corner, so port paths timed with the views can read a
-few picoseconds apart from sign-off's. How far the reference registers of the release 1.3 views lie from
-the mean arrival was not measured. The SDC views name the block's own pins, so
+few picoseconds apart from sign-off's. In the release run's views ``clk`` counts from
+``u_moment.first_sum[11]`` and ``apb_pclk`` from ``u_apb_regs.noise[17]``, whose clock pins lie within
+1 ps and 2 ps of the mean arrival at every corner. The SDC views name the block's own pins, so
 use them with the netlist and SPEF views, for example to time the block flat inside the chip. The
 reason for each exception is given in the project's SDC file that each view names in its header.
 
@@ -728,7 +821,9 @@ time.
   20 ps and capacitance within 3%. The two are computed the same way, so only the Liberty file's
   five digits and the linear interpolation of the output tables part them. 20 ps is well below the
   difference between corners, and it fails a fast model written with the SPEF read before the SDC,
-  whose clock-to-output delays count the 20 fF output load twice. The largest difference on the release 1.3 views was not measured.
+  whose clock-to-output delays count the 20 fF output load twice. On the release run's views the
+  largest difference was 2.0 ps at the slow corner, 1.8 ps at typical and 1.7 ps at fast, over 200
+  ports at each corner.
 * SDC: each of the three views holds no helper call, names every signal port in a clock, delay,
   bound or case analysis, defines the mode's clocks (``clk`` at 6.667 ns in ``func``, 7.407 ns in
   ``func_135`` and 40 ns in ``shift``), and gives the same worst setup and hold slack over the three
@@ -737,16 +832,18 @@ time.
 ``make pin-table-check`` compares the LEF view with a table of release 1.2's abstract
 (``tests/cases/pins_release_1_2.csv``, written by ``make pin-table``), shape for shape: the outline,
 every pin's name, direction, use and layer, and every rectangle of every pin, supply pins included,
-in order along each edge. It exits nonzero on any difference. It had not run in the release 1.3 run when these notes were written.
+in order along each edge. It exits nonzero on any difference. In the release run it found the
+outline (1,756.80 × 1,254.96 µm), the 208 pins and their 276 shapes equal to the table.
 
 ``make views-check-faults`` damages a copy of the views eight ways (a narrower LEF outline, a LEF pin
 removed, a LEF pin on another layer, a setup figure 0.5 ns off in the slow model, the GDS without
 fill, a netlist without one cell, the fast SPEF missing, and the project's SDC in place of the func
 view) and fails unless the check fails on each, on the item it aims at. The cases are written by
-``tests/cases/views_fault.py``. It is not part of ``make signoff`` and was not run on the views of
-the release 1.3 run.
+``tests/cases/views_fault.py``. It is not part of ``make signoff``. ``make faults`` runs it with the
+project's other fault cases, and on the release run's build it caught all eight damaged copies of
+the release run's views.
 
 The check does not run DRC or LVS on the GDS and does not compare the netlist with it. ``make views``
 copies the GDS on which both grades' sign-off ran DRC and LVS, which has the same SHA-256 in both
-reports of the release 1.3 run. The check does not time the
-model inside a chip netlist. The models of the shift mode and a power model are not written.
+reports of the release run and in the views. The check does not time the model inside a chip
+netlist. The models of the shift mode and a power model are not written.

@@ -4,7 +4,8 @@ Release 1.3
 Release 1.3 is the first all-layer layout since release 1.1: release 1.2's function with the
 ``REVISION`` register, 63 spare-cell groups and protected revision ties, closed at 150 MHz and judged
 at 150 and 135 MHz on the one layout. This record covers the working build's run, the first run of
-the release 1.3 base. No release run from a fresh clone has been made yet.
+the release 1.3 base, the post-route changes that it asked for, and the release run from a fresh
+clone of db813b3.
 
 Working build
 -------------
@@ -225,25 +226,166 @@ above. That is what the release run builds, since its flow databases equal the w
 (``3_place.odb`` and ``4_1_cts.odb`` compared by md5 in a clone of 8ea21e4 that was stopped after the tree
 stage, when the target changed).
 
+The release run
+---------------
+
+A fresh clone of db813b3 in a cache folder (``build/`` a plain folder inside it) ran
+``make signoff SIGNOFF_RECORD=--record`` with the Makefile's defaults: seven flow threads on CPUs 0
+to 6 and seven sign-off jobs a line. It took 2 h 29 min and ended ``signoff: every step passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Took
+   * - flow to ``base/6_final.odb``
+     - 07:04
+     - 62 min
+   * - post-route stage (``final``), report and GDS
+     - 08:06
+     - 24 min (the stage 20 min 30 s)
+   * - both grades' sign-off, side by side
+     - 08:30
+     - 31 min
+   * - the 150 MHz line's own checks, clock lead, correlation, margins, four-state reset, whitener
+       regression, views and pin table
+     - 09:01
+     - 32 min
+
+``base/6_final.odb`` is byte for byte the working build's (md5 ``c0ae0f2f074756a2776ee6dc0d3f4932``),
+and the post-route stage went as the slew-capped trial's first two rounds: round 2 read +0.131 ns
+setup, +0.051 ns hold, branch means 0.058 ns apart (target 0.06 ns), no root load over the slew cap
+and a least SRAM lead of 0.629 ns, and the stage ended ``eco: clean after 1 rounds of repair``
+(``final/6_final.odb``, md5 ``25f342b37e7ea8cf629de0e836c2c850``).
+
+.. code-block:: text
+
+   135: SIGNOFF PASS recife_sme: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   135: signoff: every step passed
+   150: SIGNOFF PASS recife_sme_150: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   150: clock_slew: func slow_1p08V_125C (...): 7318 pins, worst ps: antenna 93.3, buffer 177.2,
+        buffer_output 165.4, gate 82.6, gate_output 77.2, macro 85.0, port 36.0, register 113.0
+   150: clock_slew: PASS
+   150: clock_report: CHECK branch_balance: PASS 0.058 (limit 0.08 ns)
+   150: clock_report: CHECK branch_balance: PASS 0.029 (limit 0.08 ns)
+   150: CHECK wire_cap: PASS +0.43% (limit 5%)
+   150: CHECK setup_slack: PASS -71 ps (limit 150 ps)
+   150: CHECK margin_synth: PASS -159 ps from sign-off (window -300 to 0 ps)
+   150: CHECK margin_place: PASS -168 ps from sign-off (window -300 to 0 ps)
+   150: CHECK margin_cts: PASS -168 ps from sign-off (window -300 to 0 ps)
+   150: CHECK margin_grt: PASS -161 ps from sign-off (window -300 to 0 ps)
+   150: views-check: 55 passed, 0 failed
+   150: pin_table: PASS .../build/views/recife_sme.lef against .../tests/cases/pins_release_1_2.csv
+   150: signoff: every step passed
+   signoff: every step passed
+
+The clone has no locked copy beside it, so ``lock`` was not applicable there; ``signoff lock`` in the
+working tree, whose locked files equal the clone's, printed ``LOCK PASS`` (74 files). With
+``--record`` the record check renewed both rows instead of judging them (5f0e4d9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 150 MHz configuration
+     - 135 MHz configuration
+   * - setup slack, func, slow corner
+     - +0.125 ns
+     - +0.865 ns
+   * - setup slack, shift, slow corner
+     - +2.782 ns
+     - +2.782 ns
+   * - hold slack, fast corner, both modes
+     - +0.053 ns
+     - +0.053 ns
+   * - ``power_mw`` (workload energy)
+     - 55.77 mW (3.382 µJ)
+     - 50.23 mW (3.383 µJ)
+   * - ``cell_area_um2``, placed cells, registers
+     - 830,689 µm², 59,836, 4,971
+     - the same
+   * - wire length, vias
+     - 2,179,013 µm, 376,509
+     - the same
+   * - static IR drop
+     - 0.058% (0.69 mV)
+     - 0.052% (0.62 mV)
+   * - clock-pin slew, typical corner
+     - 81.3 ps
+     - 81.3 ps
+   * - ``clk`` at the slow corner: mean arrival; skew over all registers; port-register skew in
+       func (limit 0.5 ns) and in shift (limit 1.2 ns)
+     - 2.221 ns, 0.548 ns, 0.205 ns, 0.278 ns
+     - the same
+
+The own checks of the 150 MHz line on the release layout: eight scan chains shift 128 bits each with
+no mismatch (669, 669, 669, 672, 671, 669, 670 and 282 flops); idle standard-cell power 8.84 of
+77.48 mW (11.4%, typical corner, workload at 6.667 ns); clock-path transition 177.2 ps at worst
+(``clkbuf_5_8_0_fft_clk_regs/A``, slow corner), against 222.4 ps in the working build; no TopMetal2;
+grid current density 26.5% of the Metal1 limit at worst; every spare-group and revision-tie check
+(63 groups, 630 spare cells, 1.05% of 59,811 placed standard cells, 130.9 µm at worst, ``REVISION`` wired to 0x13).
+``make clock-lead`` put the SRAMs 0.629 to 0.826 ns ahead of their read registers at the slow corner
+and 0.255 to 0.323 ns at the fast one. The layer RC correlation held release 1.1's fit (+0.43%,
+-71 ps), and the stage margins derived from the working build left every stage 159 to 168 ps under
+sign-off.
+
+The RTL change of release 1.3 is the ``REVISION`` register alone. Its size was measured apart from the
+flow, by synthesizing ``apb_regs`` with ``metal_revision`` and ``sync_cell`` in Yosys (``synth
+-flatten``, ``dfflibmap`` and ``abc`` on the kit's typical Liberty of the flow's platform) at db813b3
+and at the commit before the register (8d40e0a's parent): 781 cells and 19,796 µm² before, 818 cells
+and 20,132 µm² after, 16 of the 37 new cells tie cells, and 280 flip-flops in both. The block's
+registers stay at 4,971 in both grades' sign-off.
+
+Release checks
+~~~~~~~~~~~~~~
+
+A second clone, of 5f0e4d9 (the release commit with the renewed records), was made beside the
+locked copy with its ``build/`` a link to the release run's build, and ``signoff run
+signoff/recife_sme_150.toml --release`` ran there on the same layout (15 min 10 s):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS recife_sme_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+On the release run's build, ``make faults FLOW_CPUS=7-13`` ran every fault target in 30 min 15 s,
+beside the ``--release`` run, and ended ``faults: every target passed``. Each check failed on its
+fault cases as it must: the CI flow checks (six cases), the floorplan check (five), scan shift, idle
+power, clock slew, TopMetal2, current density, the spare check (a group removed, a revision tie
+removed), the clock branch balance, the correlation and stage-margin checks, the net correlation,
+the cell breakdown, the views check (eight damaged views of the release run), the pin table (a moved
+pin) and the nine unit runners, the code-3 back-pressure runner included.
+
 CI
 --
 
 ``.ci/run`` passed from a fresh clone of 4c05813 with an empty home folder in 24 min 53 s, the flow on
-CPUs 0 to 6 beside the 150 MHz line's views and the idle-power run. That is above the 20-minute aim;
-the two CI lines (sources and flow) now run side by side.
+CPUs 0 to 6 beside the 150 MHz line's views and the idle-power run. The flow line then ran its
+fault cases beside placement and its early sign-off beside the floorplan and spare checks
+(8679740). ``.ci/run`` passed from a fresh clone of db813b3 with an empty home folder, pinned to the
+eight CPUs 7 to 14 beside the release run's flow, in 15 min 3 s.
 
 Not run or not checked
 ----------------------
 
-* No ``make signoff`` from a fresh clone of a release commit, no ``--release`` run, no ``make faults``
-  on this build. The spare check's two faults ran in CI (placed database); ``make pin-table-fault``
-  ran on this build's abstract and was caught.
+* The working build had no ``--release`` run and no ``make faults``; both ran on the release run's
+  build (Release checks).
+* In the release run the clone had no locked copy beside it, so its two sign-off runs did not compare
+  the lock; ``--release`` and ``signoff lock`` in the working tree did.
 * The 8x/16x-only trim (e52b71d) was started once on the same ``6_final.odb`` into a variant of its
   own (``make eco ECO_VARIANT=final_trim``) and stopped unfinished: it expected 0.059 ns after
   round 1, measured 0.054 ns in round 2 against its 0.04 ns target, and was trimming a third time,
   adding a 4x buffer to every branch. It was replaced by the slew-capped trim above. Neither variant
   had a sign-off or clock-slew run.
-* The layout picture is of this run's layout.
+* The layout picture is of the release run's layout.
+* The post-route stage's branch balance of 0.058 ns at the slow corner meets its 0.06 ns aim with
+  2 ps to spare, and the plan's 0.08 ns with 22 ps; a trim round landed up to 13 ps from its
+  expectation on this layout.
+* The moment stream's clock to output moved most against release 1.2 (``m_valid`` 4.141 ns at the
+  slow corner in the timing model, 0.60 ns later), and ``m_ready`` needs 0.51 ns more hold. Both are
+  within the port budgets that sign-off judged.
 * Density is not checked by sign-off and no metal fill is drawn; the SRAMs are black boxes in DRC and
   LVS. IR drop, idle power and current density are typical-corner estimates.
 * The locked testbench never reads ``REVISION``, so its read is the only uncovered code, and a mutant

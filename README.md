@@ -8,20 +8,20 @@ and spectrum width for every gate. It runs at 135 MHz with one sample a cycle (r
 150 MHz grade), is configured over APB3, and is built on IHP SG13G2 as one flat block with six SRAM
 macros.
 
-![Routed layout of release 1.3: cell density with Metal5 and TopMetal1 (release 1.3 working-build run)](runs/layout_routed.png)
+![Routed layout of release 1.3: cell density with Metal5 and TopMetal1 (release 1.3, release run)](runs/layout_routed.png)
 
-**Status: release 1.3 signed off on the working build, release run pending.** Main holds release
-1.3, a 150 MHz (6.667 ns) grade of release 1.2's function on a new base layout that carries 63
-spare-cell groups and a metal-set `REVISION` register (Recife-SME interface, Release number). The same
-layout is judged for the 135 MHz grade with that grade's limits and constraints. On the working build,
-`make signoff-lines SIGNOFF_RECORD=--record` after the flow and post-route stage gave
-`SIGNOFF PASS recife_sme_150: 29 passed` and `SIGNOFF PASS recife_sme: 29 passed` (record renewed, so
-not judged) on the one layout (run record "Release 1.3"). No `make signoff` from a fresh clone of a
-release commit has been run yet, nor `--release` or `make faults`, and the 150 MHz line's own checks
-missed the clock-path transition on five pins (Targets and results); the release table has no 1.3
-row until that run. `.ci/run` passed from a fresh clone of 4c05813 in 24 min 53 s.
+**Status: release 1.3 signed off.** Main holds release 1.3, a 150 MHz (6.667 ns) grade of release
+1.2's function on a new base layout that carries 63 spare-cell groups and a metal-set `REVISION`
+register (Recife-SME interface, Release number). The same layout is judged for the 135 MHz grade
+with that grade's limits and constraints. One `make signoff SIGNOFF_RECORD=--record` in a fresh clone
+of db813b3 ended `signoff: every step passed`, with `SIGNOFF PASS recife_sme_150: 28 passed` and
+`SIGNOFF PASS recife_sme: 28 passed` on the one layout and every one of the project's own checks
+passing (run record "Release 1.3", The release run).
+`signoff run signoff/recife_sme_150.toml --release` then passed on the same build (`SIGNOFF PASS
+recife_sme_150: 30 passed`, lock and record judged), and `make faults` there saw every project check
+fail on its fault cases (Releases, Release 1.3).
 
-Release 1.2, the last release, is release 1.1's layout with one functional ECO: window
+Release 1.2, the release before, is release 1.1's layout with one functional ECO: window
 code 3, which release 1.1 reserved, selects a rectangular window at half gain, and `STATUS` bit 2
 (`RESERVED_WINDOW`) is retired. It is built from its own commit (`git checkout 00cd8a8`, then
 `make signoff`), where the RTL and testbench patches and the ECO script are read
@@ -36,7 +36,8 @@ starting utilization of the frozen netlist (655,301 µm² of standard cells plus
 Release 1.1 changed no RTL. Release 1.2 changed it by a patch that its build applied to a copy
 (`git show 00cd8a8:eco/rtl.patch`), so that the frozen files still built release 1.1's layout. From
 release 1.3 on, that change is part of `rtl/`, `tb/` and `model/`, and the flow builds the layout
-from them. Every RTL change after a freeze needs a reason from a report, a review or a failing test,
+from them. Release 1.3's RTL, which adds the `REVISION` register, was frozen at commit 32d5746 on the
+same outline. Every RTL change after a freeze needs a reason from a report, a review or a failing test,
 and a change to a signed-off layout is made as an ECO (Recife-SME late changes).
 
 The requirements name three window tables. Release 1.2 adds the fourth, rectangular one at the
@@ -45,26 +46,23 @@ review, E5).
 
 ## Targets and results
 
-**Release 1.3 figures, from the working build's run** (run record "Release 1.3": the flow from
-882eb1b, the post-route stage of 2e9239a, `make signoff-lines SIGNOFF_RECORD=--record`). Each is of
-the one release 1.3 layout. The 150 MHz line ended `signoff: failed: own-checks stage-margins`: `make clock-slew` missed (below),
-`make own-checks` stopped there, and its remaining checks were run one by one afterwards; the stage
-margins failed with release 1.1's margins and passed with those derived from this run.
+**Release 1.3 figures, from the release run** (run record "Release 1.3", The release run: a fresh
+clone of db813b3, `make signoff SIGNOFF_RECORD=--record`). Each is of the one release 1.3 layout.
 Release 1.2's figures are in its run record and at its commit.
 
 | Target | Specification | Result | Run, check |
 |---|---|---|---|
-| throughput | one gate every 256 cycles | 256 cycles (`bench_gate_cycles`) | release 1.3 run, both sign-off configurations |
+| throughput | one gate every 256 cycles | 256 cycles (`bench_gate_cycles`) | release run, both sign-off configurations |
 | latency | 640 cycles at most | 488 cycles, worst gate of every run (3.25 µs at 150 MHz, 3.61 µs at 135 MHz) | same |
 | testbench, gate-level simulation | every run passes | 16 of 16 on RTL, 24 of 24 on both netlists | same |
 | coverage | 90% of lines and branches | 99.81% of lines, 99.83% of branches; the `REVISION` read (`rtl/apb_regs.sv` lines 201 and 202) is not reached, since the locked testbench never reads 0x050 (the `apb_regs` unit bench does) | same |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors `rtl/fft64.sv` line 76, `rtl/moment.sv` line 439) | same |
 | equivalence | every register of the layout against the RTL | `equiv` and `rtl` pass | same |
-| setup, slow corner, 150 MHz | no negative slack | +0.112 ns (func), +2.768 ns (shift, 25 MHz) | same, `recife_sme_150` |
-| setup, slow corner, 135 MHz | no negative slack | +0.852 ns (func) | same, `recife_sme` |
+| setup, slow corner, 150 MHz | no negative slack | +0.125 ns (func), +2.782 ns (shift, 25 MHz) | same, `recife_sme_150` |
+| setup, slow corner, 135 MHz | no negative slack | +0.865 ns (func) | same, `recife_sme` |
 | hold, all corners and modes | no negative slack | +0.053 ns (fast corner) | same, both |
 | DRC, LVS | no marker | clean; density rules not checked by sign-off, no metal fill drawn, SRAMs checked as black boxes | same |
-| static IR drop | 3% per rail, shared with the chip | 0.058% (0.69 mV) at 150 MHz, *estimate*: typical-corner workload power, ideal feed points | same |
+| static IR drop | 3% per rail, shared with the chip | 0.058% (0.69 mV) at 150 MHz, 0.052% at 135 MHz, *estimate*: typical-corner workload power, ideal feed points | same |
 | die, pins, pin order | release 1.2's exactly | 1,756.80 × 1,254.96 µm; 208 pins and 276 shapes equal to release 1.2's abstract, in the same order on each edge | same, `make pin-table-check` |
 | power at 150 MHz (goal) | at most 65.5 mW (`power_mw`) | 55.77 mW | same, `recife_sme_150` goal |
 | power at 135 MHz (goal) | at most 59.0 mW (`power_mw`) | 50.23 mW | same, `recife_sme` goal |
@@ -73,15 +71,15 @@ Release 1.2's figures are in its run record and at its commit.
 | revision field | tells release 1.3 from 1.2, set by metal | `REVISION` = 0x13; 8 tie pairs adjacent, one cell of each wired | same, `make spare-check` |
 | scan chains | eight, shifting | eight chains shift 128 bits each, no mismatch, at 669, 669, 669, 672, 671, 669, 670 and 282 flops | same, `make scan-shift` |
 | clock-pin slew, typical corner | 150 ps (sign-off) | 81.3 ps | same, `clocks` |
-| clock-path transition | 0.20 ns at every tree pin (SDC) | **missed**: 5 pins at 219.6 to 222.4 ps at the slow corner, all on the spectrum branch's root net, which the post-route stage's trim left on a 4x buffer; the trim now keeps 8x or 16x root loads, not yet run | same, `make clock-slew` |
-| clock branch balance (plan) | branch means of `clk` within 0.08 ns | 0.035 ns at slow, 0.015 ns at fast | same, `make clock-lead` |
-| SRAM clock lead (plan) | 0.6 ns at slow, 0.2 ns at every corner | 0.629 ns at slow, 0.253 ns at fast, at least | same |
+| clock-path transition | 0.20 ns at every tree pin (SDC) | 177.2 ps at worst (slow corner, an FFT register-trunk buffer input); the working build had missed with 222.4 ps on a 4x root load, which the post-route trim now keeps under 0.18 ns | same, `make clock-slew` |
+| clock branch balance (plan) | branch means of `clk` within 0.08 ns | 0.058 ns at slow, 0.029 ns at fast | same, `make clock-lead` |
+| SRAM clock lead (plan) | 0.6 ns at slow, 0.2 ns at every corner | 0.629 ns at slow, 0.255 ns at fast, at least | same |
 | four-state reset | no unknown control output after reset | 555 samples, none unknown | same, `make xcheck` |
 | TopMetal2 | none drawn | none | same, `make tm2-spacing` |
 | grid current density | kit's DC limits | 26.5% of the Metal1 limit at worst, *estimate*: typical-corner currents | same, `make current-density` |
-| idle standard-cell power | 15% of full load at most | 11.4% (8.84 of 77.48 mW) at 150 MHz, *estimate*: typical corner; the line's own run took the bench's default 7.407 ns (12.4%), and `make idle-power` was run again after e55bf92 | same, `make idle-power` |
-| layer RC correlation | capacitance within 5%, slack within 150 ps | +0.43% and -58 ps, release 1.1's fit kept | same, `make rc-correlation` |
-| stage margins | each stage at or below sign-off, within 300 ps | -146, -155, -155 and -148 ps (synthesis, placement, tree, global route) with the margins derived from this run (-2.05, -0.15, -0.17, +0.09 ns); release 1.1's margins had left synthesis 1,016 ps under sign-off | same, `make stage-margins` run again |
+| idle standard-cell power | 15% of full load at most | 11.4% (8.84 of 77.48 mW) at 150 MHz, *estimate*: typical corner | same, `make idle-power` |
+| layer RC correlation | capacitance within 5%, slack within 150 ps | +0.43% and -71 ps, release 1.1's fit kept | same, `make rc-correlation` |
+| stage margins | each stage at or below sign-off, within 300 ps | -159, -168, -168 and -161 ps (synthesis, placement, tree, global route), with the margins -2.05, -0.15, -0.17 and +0.09 ns derived from the working build's run of the same flow databases | same, `make stage-margins` |
 | hand-off views | each checked against the database | 55 of 55 checks pass, the 135 MHz functional constraints view included | same, `make views-check` |
 
 The timing figures of sign-off rest on the kit's SRAM Liberty views at each corner.
@@ -99,8 +97,9 @@ repair, so the routed block holds 58,179 cells against 63,581 in release 1.0, an
 | 1.0 | b6ff26b | `git checkout b6ff26b`, then `make signoff FLOW_CPUS=0-6 NUM_CORES=7 SIGNOFF_CORES=7 CORRELATION_CPUS=0-6` | `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` | "Sign-off from a clean checkout", sections Third clean checkout and Release checks | first release |
 | 1.1 | 12d10cc (flow and scripts); documents and run records follow it | `git checkout 12d10cc`, then `make signoff` | `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults`; `--release`: `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` | "Release 1.1" | clock tree rooted at the registers' centre with 4x leaves and 8x levels, branches and SRAM leads trimmed after routing; shared tie cells; power recovery after each repair; layer capacitance fitted on long nets; goals of 59.0 mW and 855,000 µm²; the plan's clock budgets judged by `make clock-lead`; open items in `tb/pending` |
 | 1.2 | 00cd8a8 | `git checkout 00cd8a8`, then `make signoff` | `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` (release 1.1's layout) and `SIGNOFF PASS recife_sme_eco: 31 passed; not applicable: rebuilt, levels, faults` (the ECO); `--release` of the ECO: `SIGNOFF PASS recife_sme_eco: 31 passed; not applicable: rebuilt, levels, faults` | "Release 1.2" | window code 3 selects a rectangular window at half gain and `STATUS` bit 2 reads 0, by a functional ECO on release 1.1's layout (`eco/` at 00cd8a8); ECO sign-off configuration with a `[frozen]` table; release 1.1's checks and the ECO's run side by side in `make signoff` |
+| 1.3 | db813b3 (flow and scripts); records and documents follow it | `git checkout db813b3`, then `make signoff` (the release run added `SIGNOFF_RECORD=--record`) | `SIGNOFF PASS recife_sme_150: 28 passed` and `SIGNOFF PASS recife_sme: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (150 and 135 MHz on one layout); `--release` of the 150 MHz grade: `SIGNOFF PASS recife_sme_150: 30 passed; not applicable: frozen, rebuilt, levels, faults` | "Release 1.3" | 150 MHz grade on a new all-layer layout, judged at 135 MHz too; 63 spare-cell groups; metal-set `REVISION` register at 0x050; slew-capped post-route branch trim; stage margins derived anew |
 
-Main builds release 1.3, so each signed-off release is built from its own commit with the command in
+Main builds release 1.3. Each signed-off release is built from its own commit with the command in
 its row. The release 1.2 run rebuilt release 1.1's final database byte for byte from 00cd8a8 as well.
 For release 1.0, commit b6ff26b changes no RTL, constraint, flow script or flow setting against
 f97b15a, whose clean run built the release, but `make signoff` has not been run on b6ff26b itself.
@@ -108,29 +107,64 @@ The command names the thread counts because the Makefile of b6ff26b defaults to 
 and a layout repeats exactly only at the thread count it was built with. From release 1.1 on, the
 defaults are those seven threads.
 
-### Release 1.3 (working build)
+### Release 1.3
 
 Release 1.3 folds release 1.2 into the base RTL, adds the `REVISION` register, and is laid out anew
 at 150 MHz with spare cells, on release 1.2's outline, pins and grid. A trial at 6.667 ns of release
 1.2's RTL with release 1.1's flow signed off at +0.153 ns (run record "Trial at 150 MHz"), so no
 pipeline stage was added. The plan and its review (design review, G1 to G5) are in the specification
-(Release 1.3: 150 MHz grade). The working build's run needed two fixes in the post-route stage, both
-from its reports: setup repair sizes cells only (RSZ-0074 while buffering), and nets whose extraction
-misses a pin are routed again (sign-off's `parasitics` check failed on one tie net). What the speed
-grade changed, release 1.2 against the release 1.3 working build:
+(Release 1.3: 150 MHz grade). The working build's run asked for three changes in the post-route
+stage, each from its reports: setup repair sizes cells only (RSZ-0074 while buffering), nets whose
+extraction misses a pin are routed again (sign-off's `parasitics` check failed on one tie net), and
+the branch trim keeps each root load under 0.18 ns of slew and aims at 0.06 ns (`make clock-slew`
+had missed on a 4x root load).
+
+A fresh clone of db813b3 then ran `make signoff SIGNOFF_RECORD=--record` with the Makefile's
+defaults in 2 h 29 min. Its flow databases are byte for byte the working build's, and its post-route
+stage was clean after one round of repair. The verdicts:
+
+```
+135: SIGNOFF PASS recife_sme: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+135: signoff: every step passed
+150: SIGNOFF PASS recife_sme_150: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+150: signoff: every step passed
+signoff: every step passed
+```
+
+The clone has no locked copy beside it, so `lock` is not applicable there, and `signoff lock` in the
+working tree at the same locked files printed `LOCK PASS`. The record check renewed both grades'
+rows (5f0e4d9) instead of judging them.
+
+A second clone, of 5f0e4d9 with the renewed records, was laid beside the locked copy with its
+`build/` a link to the release run's build, and `signoff run signoff/recife_sme_150.toml --release`
+ran there on the same layout in 15 min 10 s: `SIGNOFF PASS recife_sme_150: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`, with `"release": true`, lock 3 of 3 and record 21 of
+21. Its notes are those of earlier releases: density not checked, the kit's extra DRC rules not run
+for a release of over 10,000 cells, the SRAMs checked as black boxes, and the two known mutant
+survivors (`rtl/fft64.sv` line 76, `rtl/moment.sv` line 439).
+
+On the same build, `make faults` ran every fault target in 30 min 15 s and ended `faults: every
+target passed`: the CI flow checks, the floorplan check, the six own checks (the spare check with a
+group removed and with a revision tie removed), the clock branch balance, the correlation checks,
+the cell breakdown, the views check on eight damaged copies of the release run's views, the pin table
+on a moved pin and the nine unit runners. The run record "Release 1.3" gives the runs, the
+post-route changes and what went unchecked.
+
+What the speed grade changed, release 1.2 against release 1.3 (release run):
 
 | Figure | Release 1.2 (135 MHz) | Release 1.3 |
 |---|---|---|
-| setup, slow corner, func | +0.145 ns at 7.407 ns | +0.112 ns at 6.667 ns; +0.852 ns at 7.407 ns |
-| setup, shift at 25 MHz | +3.154 ns | +2.768 ns |
+| setup, slow corner, func | +0.145 ns at 7.407 ns | +0.125 ns at 6.667 ns; +0.865 ns at 7.407 ns |
+| setup, shift at 25 MHz | +3.154 ns | +2.782 ns |
 | hold, fast corner | +0.040 ns | +0.053 ns |
-| latency, throughput | 488 cycles, 256 cycles a gate | the same cycles: 3.25 µs at 150 MHz |
-| RTL changes | | `REVISION` register: 16 tie cells, no flip-flop (4,971 flip-flops in synthesis, as release 1.2's fold) |
+| latency, throughput | 488 cycles (3.61 µs), 256 cycles a gate | the same cycles: 3.25 µs at 150 MHz, 3.61 µs at 135 MHz |
+| RTL changes | | `REVISION` register: no flip-flop (4,971 registers in both); `apb_regs` grows from 781 to 818 cells (16 tie cells and 21 gates of read logic) and from 19,796 to 20,132 µm² in a stand-alone synthesis with the typical Liberty (run record "Release 1.3", The release run) |
 | spare cells | none | 63 groups, 630 cells and 189 tie cells, 1.05% of the placed standard cells |
 | `power_mw` | 50.01 | 55.77 at 150 MHz, 50.23 at 135 MHz (3.38 µJ over the workload in both) |
 | `cell_area_um2` | 812,545 | 830,689 |
 | placed cells | 58,164 | 59,836 |
-| run time | 15 min for the ECO and its synthesis | 71 min flow to `6_final.odb`, 28 min post-route stage (beside two sign-off runs), about 45 min a sign-off run with both grades side by side |
+| clock-path transition, slow corner | 157.4 ps | 177.2 ps |
+| run time, seven threads | 15 min for the ECO and its synthesis | 62 min flow to `6_final.odb`, 24 min post-route stage with report and GDS, 31 min for both grades' sign-off side by side, 32 min more for the 150 MHz line's own checks and views |
 
 ### Release 1.2
 
@@ -293,7 +327,9 @@ passed in about 41 minutes; its time on seven free CPUs has not been measured. R
 ECO configuration's `lock,design,bench` and the patched unit benches (4 min 21 s of a fresh clone);
 from a fresh clone of c90a22d with an empty home folder, on CPUs 7-14 beside the release checks, it
 passed in 30 min 6 s. From release 1.3 on, `make ci` runs the 135 MHz configuration's `lock,design`
-in place of those two steps. Its time with that change has not been measured.
+in place of those two steps, and its flow line overlaps the fault cases with placement and the early
+sign-off with the placed checks. From a fresh clone of db813b3 with an empty home folder, pinned to
+the eight CPUs 7-14 beside the release run's flow, it passed in 15 min 3 s.
 
 The flow runs `NUM_CORES` threads on the CPUs `FLOW_CPUS`, 7 on 0-6 by default, and sign-off
 `SIGNOFF_CORES` jobs, 7 by default. Keep these defaults for `make signoff`, since a layout repeats
