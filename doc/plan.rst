@@ -833,8 +833,10 @@ hook adds whole 4x buffers (about 0.12 ns each) between a root and its 8x load u
 within half a buffer of the latest, then trims the rest by sizing each branch's load as a 4x, 8x or
 16x buffer. The SRAM clocks leave the tree on branches of their own (SRAM clock lead, in the
 table below) before the branches are balanced. Routing changes the branches' wire delay by different amounts, so the post-route
-stage measures the means again on its extraction and trims the same two ways, with an 8x or 16x
-load only, when they lie more than 0.04 ns apart (Recife-SME floorplan, Routing layers).
+stage measures the means again on its extraction and trims the same two ways when they lie more
+than 0.06 ns apart. It takes no load size that drives the root net's pins over 0.18 ns at the slow
+corner, which keeps the constraints' 0.20 ns clock-path limit (Recife-SME floorplan, Routing
+layers).
 
 Budgets
 ~~~~~~~
