@@ -84,6 +84,15 @@ Release 1.2's figures are in its run record and at its commit.
 
 The timing figures of sign-off rest on the kit's SRAM Liberty views at each corner.
 
+What release 1.3 leaves unchecked or thin: sign-off checks no density and no metal fill is drawn,
+DRC and LVS see the SRAMs as black boxes, and IR drop, idle power and grid current density rest on
+the typical corner. The locked testbench never reads `REVISION`, so its read is covered only by the
+`apb_regs` unit bench. At 150 MHz the path from `m_ready` into the 64 `m_data` registers holds the
+worst setup slack (+0.125 ns) and needed repair at every stage. The branch means of `clk` lie
+0.058 ns apart, inside the plan's 0.08 ns but near the post-route stage's 0.06 ns aim. In the timing
+model `m_valid` leaves 0.60 ns later than in release 1.2 (4.141 ns clock to output at the slow
+corner), within the port budget that sign-off judged.
+
 The placed size is planned at the measured 59,143 cells rather than the estimate, because the kit has
 no full-adder cell and every flip-flop without a reset needs a tie, and the plan breaks it down by
 unit and class. Release 1.1 shares each tie cell among up to eight pins and recovers power after each
@@ -361,7 +370,7 @@ which moves them between CPUs but leaves the thread count as it was.
 | `make buffer-need` | the repair buffers binned by sign-off's setup slack through them, on the signed-off layout |
 | `make power-sources` | writes the IR check's supply feed points into the settings that both grades share, from the grid's TopMetal1 pins |
 | `make layout-image` | a small picture of the placed design; `make layout-image-routed` for the routed one |
-| `make unit-faults` | each of eight unit bench runners with one wrong expected value; each must fail and report that value |
-| `make faults` | every fault target in turn (flow CI, floorplan, the five own checks, clock branch balance, correlation, net correlation, cell breakdown, views, unit benches); it goes on past a failure and lists the targets that failed |
+| `make unit-faults` | each of nine unit bench runners with one wrong expected value; each must fail and report that value |
+| `make faults` | every fault target in turn (flow CI, floorplan, the six own checks, clock branch balance, correlation, net correlation, cell breakdown, views, pin table, unit benches); it goes on past a failure and lists the targets that failed |
 
 `build/` holds every product and is never committed.
