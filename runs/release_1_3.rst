@@ -365,7 +365,9 @@ CI
 CPUs 0 to 6 beside the 150 MHz line's views and the idle-power run. The flow line then ran its
 fault cases beside placement and its early sign-off beside the floorplan and spare checks
 (8679740). ``.ci/run`` passed from a fresh clone of db813b3 with an empty home folder, pinned to the
-eight CPUs 7 to 14 beside the release run's flow, in 15 min 3 s.
+eight CPUs 7 to 14 beside the release run's flow, in 15 min 3 s. From a fresh clone of 54f6a50 (the
+release commit's documents) with an empty home folder, alone on the machine's 15 cores, it passed in
+15 min 29 s.
 
 Not run or not checked
 ----------------------

@@ -338,7 +338,8 @@ from a fresh clone of c90a22d with an empty home folder, on CPUs 7-14 beside the
 passed in 30 min 6 s. From release 1.3 on, `make ci` runs the 135 MHz configuration's `lock,design`
 in place of those two steps, and its flow line overlaps the fault cases with placement and the early
 sign-off with the placed checks. From a fresh clone of db813b3 with an empty home folder, pinned to
-the eight CPUs 7-14 beside the release run's flow, it passed in 15 min 3 s.
+the eight CPUs 7-14 beside the release run's flow, it passed in 15 min 3 s, and from a fresh clone of
+54f6a50 with an empty home folder, alone on the 15 cores, in 15 min 29 s.
 
 The flow runs `NUM_CORES` threads on the CPUs `FLOW_CPUS`, 7 on 0-6 by default, and sign-off
 `SIGNOFF_CORES` jobs, 7 by default. Keep these defaults for `make signoff`, since a layout repeats
