@@ -195,16 +195,25 @@ module sample_in
   assign room      = {1'b0, occupancy} + {2'b00, s_ready} <= 3'd2;
 
   // A sample 0 accepted in the next cycle is written to its bank at least seven cycles later,
-  // and bank_ready says whether the bank's last read comes before that. The next sample can be
-  // a sample 0 after an idle gap, after the last sample of a dwell or during a discarded run.
-  logic expect_first;
-  logic expect_final;
+  // and bank_ready says whether the bank's last read comes before that. The framing state after
+  // this cycle has not yet seen the pending sample: the one taken in this cycle, or the one held
+  // in the port register (a port register that holds takes no sample). The next sample is a
+  // sample 0 when no sample is pending and the dwell waits for its first, when the pending
+  // sample ends a dwell early or ends a discarded run (it carries s_last), and, in the other
+  // bank, when the pending sample is sample 255 with s_last.
+  logic pending;
+  logic pending_last;
+  logic first_this_bank;
+  logic first_other_bank;
   logic bank_blocked;
 
-  assign expect_first = discarding_next | count_next == 8'd0;
-  assign expect_final = ~discarding_next & count_next == 8'd255;
-  assign bank_blocked = (expect_first & ~bank_ready[port_bank_next])
-                      | (expect_final & ~bank_ready[~port_bank_next]);
+  assign pending          = (s_valid & s_ready) | port_held;
+  assign pending_last     = (s_valid & s_ready & s_last) | (port_held & port_last);
+  assign first_this_bank  = (~pending & ~discarding_next & count_next == 8'd0)
+                          | (pending_last & (discarding_next | count_next != 8'd255));
+  assign first_other_bank = pending_last & ~discarding_next & count_next == 8'd255;
+  assign bank_blocked     = (first_this_bank & ~bank_ready[port_bank_next])
+                          | (first_other_bank & ~bank_ready[~port_bank_next]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) s_ready <= 1'b0;
