@@ -388,10 +388,11 @@ clock-to-output. Sign-off's own slew check, at the typical corner alone, read 81
 Latency
 -------
 
-The datapath is release 1.2's, so the latency in cycles of ``clk`` is unchanged and its time scales
-with the grade's period. It is counted from the handshake of a gate's last sample to the handshake
-of the gate's moment word, with ``m_ready`` held high. The testbench runs ``clk`` at 6.667 ns in
-both grades' sign-off, and the cycle counts below are its figures in the release run. A gate
+The datapath is release 1.2's, so the latency in cycles of ``clk`` is unchanged and its time scales with
+the grade's period. It is counted from the handshake of a gate's last sample to the handshake of the
+gate's moment word, with ``m_ready`` held high from the gate's first sample until its word leaves. After
+a stall that fills the pipeline, the worst latency seen is 553 cycles. The testbench runs ``clk`` at
+6.667 ns in both grades' sign-off, and the cycle counts below are its figures in the release run. A gate
 leaves every 256 cycles.
 
 .. list-table::
@@ -418,10 +419,11 @@ Port timing
 -----------
 
 Each port budget counts from the mean clock arrival at the block's registers. Every output comes
-straight from a register, and every input reaches a register through at most one level of logic.
-The budgets are the same in nanoseconds at both grades, because they are the chip's share of each
-port path in wire and clock-to-output, which does not scale with the clock. The 150 MHz grade
-therefore leaves the block 0.74 ns less inside each port path of ``clk`` than the 135 MHz grade.
+straight from a register. What lies before each input's first register is listed in the interface
+(Recife-SME interface, section Ports). The budgets are the same in nanoseconds at both grades, because
+they are the chip's share of each port path in wire and clock-to-output, which does not scale with the
+clock. The 150 MHz grade therefore leaves the block 0.74 ns less inside each port path of ``clk`` than
+the 135 MHz grade.
 
 .. list-table::
    :header-rows: 1

@@ -155,8 +155,43 @@ Ports
 Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``apb_pclk``. Hold ``scan_mode`` and ``scan_en`` low
 in functional operation.
 
-Every output comes straight from a register, and every input reaches a register through at most one
-level of logic. The port budgets are 3.3 ns on the sample inputs, 3.0 ns on the moment outputs and 9 ns
+Figures given in cycles hold at the clock frequencies of the table above. Other ratios of the two
+clocks keep the function.
+
+Every output comes straight from a register. The inputs reach their first registers as the table
+below gives, in logic gates of the synthesized netlist of the sample port repair run, buffers not
+counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Before its first register
+   * - ``s_data``, ``s_window``
+     - the port register's hold multiplexer (two gates)
+   * - ``s_valid``, ``s_last``
+     - the port register's valid flag and hold multiplexer, and the prediction of the registered
+       ``s_ready``, which looks at the sample taken in the cycle (five gates)
+   * - ``m_ready``
+     - the output register's hold condition, which selects the load of ``m_valid`` and the 64 ``m_data``
+       registers and answers the moment unit's result handshake (seven gates to ``m_data``)
+   * - ``apb_paddr``, ``apb_pwrite``, ``apb_pwdata``
+     - nothing: each goes straight to a flip-flop on the gated APB clock
+   * - ``apb_psel``
+     - one gate to the enable of the APB clock gate
+   * - ``apb_penable``
+     - one gate
+   * - ``scan_in``
+     - nothing: each goes to the scan input of its chain's first flip-flop
+   * - ``scan_en``
+     - nothing: it goes to the scan enable of every scan flip-flop and the test enable of every clock
+       gate, through a buffer tree
+   * - ``scan_mode``
+     - the reset synchronizers' bypass multiplexers, which drive the asynchronous resets
+   * - ``rst_n``, ``apb_presetn``
+     - the reset synchronizers, and in scan the bypass multiplexers
+
+The port budgets are 3.3 ns on the sample inputs, 3.0 ns on the moment outputs and 9 ns
 each way on APB, counted from the mean clock arrival at the registers. The block expects each input to
 be driven like ``sg13g2_buf_4`` and each output to carry 20 fF.
 
@@ -166,7 +201,8 @@ Sample stream
 A sample transfers on a rising edge of ``clk`` where ``s_valid`` and ``s_ready`` are both high.
 ``s_valid`` may rise and fall at any time; once high, it need not stay high. ``s_ready`` is low while the
 core is in reset or its reset is being released, while no corner-turn bank can take a new dwell at
-sample 0, and while four drop markers wait. ``s_ready`` may also fall for one or two cycles at a dwell
+sample 0, and while four drop markers wait behind the word on ``m_data``, so up to seven drop markers
+are accepted while ``m_ready`` is low. ``s_ready`` may also fall for one or two cycles at a dwell
 boundary while a bank is being freed; with ``m_ready`` high and continuous input it never does, and one
 gate is accepted every 256 cycles.
 
@@ -203,10 +239,11 @@ APB
 
 The slave follows APB3 with one wait state: ``apb_pready`` is low in the first cycle of each access
 phase and high in the second, and ``apb_prdata`` and ``apb_pslverr`` are valid with it. The slave
-registers the bus at the end of the setup phase and decodes it in the first access cycle, so every
-APB input reaches a flip-flop directly. Addresses are byte addresses of 32-bit registers. While
-``apb_presetn`` is low or its release is in the synchronizer, ``apb_pready`` is low and no transfer
-completes.
+registers the bus at the end of the setup phase and decodes it in the first access cycle. Addresses
+are byte addresses of 32-bit registers. While ``apb_presetn`` is low or its release is in the
+synchronizer, ``apb_pready`` is low and no transfer completes. A transfer whose setup phase falls
+while the release is in the synchronizer completes once the release is through, with extra wait
+states.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -236,7 +273,9 @@ completes.
      - ``COUNTS``
      - read
      - 0
-     - [15:0] result words sent, [31:16] drop markers sent, both since the last core reset, wrapping
+     - [15:0] result words sent, [31:16] drop markers sent, both since the last core reset, wrapping;
+       after an APB reset alone it reads 0 until the first copy, within ten ``apb_pclk`` cycles of the
+       release
    * - 0x010 + 4i (i = 0 to 9)
      - ``COEF0`` to ``COEF9``
      - read, write
@@ -261,7 +300,9 @@ completes.
 
 Fields not listed read as 0 and ignore writes.
 
-A framing event in the core sets ``STATUS.FRAMING_ERROR`` within ten ``apb_pclk`` cycles. Events that come closer together than that are merged into one.
+A framing event in the core sets ``STATUS.FRAMING_ERROR`` within ten ``apb_pclk`` cycles, unless a core
+reset is asserted before the bit is set, which cancels the event. An event that comes while an earlier
+one is being reported sets the bit again within twenty ``apb_pclk`` cycles.
 
 Release number
 ~~~~~~~~~~~~~~
@@ -276,10 +317,11 @@ Configuration and apply
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 You write the coefficient, notch and noise registers, then write 1 to ``CONTROL.APPLY``. The core copies
-the registers into its working configuration at the next dwell boundary, when its sample count is 0,
-and the apply stops being pending once the copy is in place. Every dwell whose first sample is accepted
-after that uses the new values. With continuous traffic an apply completes within about 300 cycles of
-``clk`` plus seven of ``apb_pclk``; with no traffic, within about ten cycles of each clock.
+the registers into its working configuration at the next dwell boundary, when its sample count is 0, or
+during a discarded run, and the apply stops being pending once the copy is in place. Every dwell whose
+first sample is accepted after that uses the new values. With continuous traffic an apply completes
+within about 300 cycles of ``clk`` plus seven of ``apb_pclk``; with no traffic, within about ten cycles
+of each clock.
 
 Errors
 ~~~~~~
@@ -291,7 +333,9 @@ A transfer completes with ``apb_pslverr`` high, and changes nothing, in these ca
 * a write to ``ID``, ``COUNTS`` or ``REVISION``;
 * any transfer to an address outside the table, or with ``apb_paddr[1:0]`` not 0. A read then returns 0.
 
-A write of 0 to ``CONTROL.APPLY`` does nothing and completes without error.
+A write of 0 to ``CONTROL.APPLY`` does nothing and completes without error. The APB side sees a core
+reset within three ``apb_pclk`` cycles of ``rst_n`` falling. An apply accepted in that time is dropped
+as a pending one is, and ``APPLY_PENDING`` falls.
 
 Where requests meet
 -------------------
@@ -313,8 +357,9 @@ Where requests meet
    * - write 1 to clear ``STATUS`` while an event arrives
      - setting wins: the bit stays set
    * - ``COUNTS`` read while words leave
-     - the counts lag the moment port by a few cycles of each clock; they are a consistent pair from
-       one cycle of ``clk``
+     - the counts lag the moment port by at most ten cycles of each clock, because the four-phase copy
+       renews the pair within six cycles of each and a copy lands within three ``apb_pclk`` cycles of its
+       snapshot; they are a consistent pair from one cycle of ``clk``
    * - ``s_last`` on sample 0 to 254
      - the dwell is dropped, ``FRAMING_ERROR`` is set, and one drop marker takes its place
    * - no ``s_last`` on sample 255
@@ -329,6 +374,8 @@ Where requests meet
        withdrawn (``m_valid`` falls with the reset)
    * - core reset while an apply is pending
      - the apply is dropped; ``APPLY_PENDING`` falls and you must apply again
+   * - core reset while a framing event is being reported
+     - the event is lost
    * - APB reset while an apply is pending
      - the apply is dropped and the core keeps the working configuration it had, unless the copy had
        already been committed; a copy is committed only if no APB reset reaches the core from the

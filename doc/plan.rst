@@ -56,7 +56,8 @@ clock edges to clear.
 
 A core reset alone (``rst_n``):
 
-* discards every dwell in flight and every queued drop marker, and emits no partial result;
+* discards every dwell in flight, every queued drop marker and every framing event not yet reported, and
+  emits no partial result;
 * returns the working configuration to its defaults (identity whitener, notch off, zero noise) and clears
   the core's status counters;
 * leaves the APB registers as they are, drops an apply that was pending, and clears the APB half of the
@@ -304,8 +305,10 @@ followed by the saturation of the table. Output position ``m`` carries frequency
 Doppler bin ``d(k) = k - 64``.
 
 The first two stages store 16-bit I and Q in their macros, so they scale by one half. The twiddle
-products are saturated to the width that the next stage takes, which only a frame near full scale
-reaches.
+products are saturated to the width that the next stage takes. With the four fixed window tables no
+input reaches either saturation: after the window and the two halving stages a component is at most
+about 17,500 (Hamming), so it stays under 24,800 after twiddle 1, against 32,767, and under 99,100
+after twiddle 2, against 131,071.
 
 Periodogram
 ~~~~~~~~~~~
@@ -461,7 +464,9 @@ and finally ``s_ready``. No gate is lost or reordered.
      - 542 at most, against 640
      - 488
 
-The design column is the sum of the units' fixed latencies with ``m_ready`` high. The testbench
+The design column is the sum of the units' fixed latencies with ``m_ready`` high. The 640-cycle bound
+holds with ``m_ready`` high from the gate's first sample until its word leaves. After a stall that fills
+the pipeline, the worst latency seen is 553 cycles. The testbench
 measures the same 488 cycles as its worst gate in every run that holds ``m_ready`` high.
 
 The moment unit reads the completed power bank once. It reads the two notch edge bins first, then all 64
