@@ -196,22 +196,21 @@ module sample_in
 
   // A sample 0 accepted in the next cycle is written to its bank at least seven cycles later,
   // and bank_ready says whether the bank's last read comes before that. The framing state after
-  // this cycle has not yet seen the pending sample: the one taken in this cycle, or the one held
-  // in the port register (a port register that holds takes no sample). The next sample is a
-  // sample 0 when no sample is pending and the dwell waits for its first, when the pending
-  // sample ends a dwell early or ends a discarded run (it carries s_last), and, in the other
-  // bank, when the pending sample is sample 255 with s_last.
-  logic pending;
-  logic pending_last;
+  // this cycle has not yet seen the sample taken in this cycle. The next sample is a sample 0
+  // when none is taken and the dwell waits for its first, when the sample taken ends a dwell
+  // early or ends a discarded run, and, in the other bank, when it is sample 255 with s_last.
+  // A port register that holds leaves no room, so s_ready falls then anyway.
+  logic taken;
+  logic taken_last;
   logic first_this_bank;
   logic first_other_bank;
   logic bank_blocked;
 
-  assign pending          = (s_valid & s_ready) | port_held;
-  assign pending_last     = (s_valid & s_ready & s_last) | (port_held & port_last);
-  assign first_this_bank  = (~pending & ~discarding_next & count_next == 8'd0)
-                          | (pending_last & (discarding_next | count_next != 8'd255));
-  assign first_other_bank = pending_last & ~discarding_next & count_next == 8'd255;
+  assign taken            = s_valid & s_ready;
+  assign taken_last       = taken & s_last;
+  assign first_this_bank  = (~taken & ~discarding_next & count_next == 8'd0)
+                          | (taken_last & (discarding_next | count_next != 8'd255));
+  assign first_other_bank = taken_last & ~discarding_next & count_next == 8'd255;
   assign bank_blocked     = (first_this_bank & ~bank_ready[port_bank_next])
                           | (first_other_bank & ~bank_ready[~port_bank_next]);
 
