@@ -171,7 +171,8 @@ counted.
      - the port register's hold multiplexer (two gates)
    * - ``s_valid``, ``s_last``
      - the port register's valid flag and hold multiplexer, and the prediction of the registered
-       ``s_ready``, which looks at the sample taken in the cycle (five gates)
+       ``s_ready``, which looks at the sample taken in the cycle (five gates from ``s_valid``, four from
+       ``s_last``)
    * - ``m_ready``
      - the output register's hold condition, which selects the load of ``m_valid`` and the 64 ``m_data``
        registers and answers the moment unit's result handshake (seven gates to ``m_data``)
@@ -199,12 +200,12 @@ Sample stream
 -------------
 
 A sample transfers on a rising edge of ``clk`` where ``s_valid`` and ``s_ready`` are both high.
-``s_valid`` may rise and fall at any time; once high, it need not stay high. ``s_ready`` is low while the
-core is in reset or its reset is being released, while no corner-turn bank can take a new dwell at
-sample 0, and while four drop markers wait behind the word on ``m_data``, so up to seven drop markers
-are accepted while ``m_ready`` is low. ``s_ready`` may also fall for one or two cycles at a dwell
-boundary while a bank is being freed; with ``m_ready`` high and continuous input it never does, and one
-gate is accepted every 256 cycles.
+``s_valid`` may rise and fall at any time; once high, it need not stay high. ``s_ready`` is low while
+the core is in reset or its reset is being released, while the next sample would be a sample 0 that no
+corner-turn bank can take, and while four drop markers wait behind the word on ``m_data``, so up to
+seven drop markers are accepted while ``m_ready`` is low. ``s_ready`` may also fall for one or two
+cycles at a dwell boundary while a bank is being freed; with ``m_ready`` high and continuous input it
+never does, and one gate is accepted every 256 cycles.
 
 Moment stream
 -------------

@@ -251,6 +251,14 @@ did wait on ``m_ready``. Seeds 1 to 4 run at 6.667 ns and seeds 5 and 6 at 7.407
 with the input stopped at a dwell start, so applies that race a dwell boundary, resets while words are
 held, latency and unknown values are left to the top-level bench.
 
+The sample port's bench also runs dwell boundaries with no bank free. After one complete dwell and
+samples 0 to 128 of the next with both banks ready, it holds ``bank_ready`` at 2'b00. Sample 255 then
+comes straight after sample 254, after one idle cycle or after twelve, either with ``s_last`` or without
+it and followed by a discarded run of 200 samples that ends with ``s_last``. ``s_ready`` must stay high
+until that ``s_last`` is taken, stay low for the 20 cycles in which no bank or only the other bank is
+free, and let sample 0 in within two cycles of its bank's ``bank_ready``. Release 1.3's sample port
+fails five of the six cases; only sample 255 straight after sample 254 with ``s_last`` passes there.
+
 The window bench failed from the ROM trimming of beb3d13 until its vectors were corrected. It fed
 the window unit code 3, which release 1.1 reserved and whose table its ROM did not hold, so the unit
 returned zeros where the bench expected table 0. Since release 1.2 the bench feeds all four codes,

@@ -57,6 +57,7 @@ module sample_in_tb;
     logic [31:0] data;
     logic        last;
     logic [1:0]  window;
+    int          gap;
   } item_t;
 
   item_t items [$];
@@ -65,13 +66,14 @@ module sample_in_tb;
   // sample 0; the other samples carry random codes, which must be ignored
   task automatic add_dwell(int count, int last_at, logic [1:0] window);
     for (int n = 0; n < count; n++) begin
-      items.push_back('{data: $urandom, last: n == last_at, window: n == 0 ? window : 2'($urandom)});
+      items.push_back('{data: $urandom, last: n == last_at, window: n == 0 ? window : 2'($urandom),
+                        gap: 0});
     end
   endtask
 
   task automatic add_run(int count);
     for (int n = 0; n < count; n++) begin
-      items.push_back('{data: $urandom, last: n == count - 1, window: 2'($urandom)});
+      items.push_back('{data: $urandom, last: n == count - 1, window: 2'($urandom), gap: 0});
     end
   endtask
 
@@ -184,6 +186,7 @@ module sample_in_tb;
   int   snapshot_hold = 0;
   int   held_cycles = 0;
   logic [1:0] ready_before = 2'b11;
+  logic [1:0] bank_setting = 2'b11;
   logic       marker_room_before = 1'b1;
 
   always @(posedge clk) begin
@@ -252,8 +255,14 @@ module sample_in_tb;
     ready_before       <= bank_ready;
     marker_room_before <= marker_room;
 
-    // stream for the next cycle
-    if (items.size() > 0 && $urandom_range(99) < valid_percent) begin
+    // stream for the next cycle, with an item's idle cycles before it is offered
+    if (items.size() > 0 && items[0].gap > 0) begin
+      items[0].gap--;
+      s_valid  <= 1'b0;
+      s_data   <= $urandom;
+      s_last   <= 1'($urandom);
+      s_window <= 2'($urandom);
+    end else if (items.size() > 0 && $urandom_range(99) < valid_percent) begin
       s_valid  <= 1'b1;
       s_data   <= items[0].data;
       s_last   <= items[0].last;
@@ -279,7 +288,7 @@ module sample_in_tb;
       bank_ready[1] <= $urandom_range(99) < ready_percent;
       marker_room   <= $urandom_range(99) < room_percent;
     end else begin
-      bank_ready  <= 2'b11;
+      bank_ready  <= bank_setting;
       marker_room <= 1'b1;
     end
     if ($urandom_range(99) < config_percent) begin
@@ -310,6 +319,110 @@ module sample_in_tb;
     snapshots.delete();
     events.delete();
     snapshot_hold = 0;
+  endtask
+
+  // Dwell boundary with no bank free. An earlier dwell and samples 0 to 128 of the boundary dwell
+  // are taken with both banks ready, and bank_ready is 2'b00 from then on. Sample 255 of the
+  // boundary dwell comes gap idle cycles after sample 254. With surplus samples it has no s_last,
+  // and the surplus run ends with one. The next dwell is offered at once and its bank is freed
+  // 20 cycles after the s_last, the other bank 8 cycles before it.
+  task automatic boundary_case(string name, int gap, int surplus);
+    int   base;
+    int   final_item;
+    int   next;
+    int   low_cycles;
+    int   wait_cycles;
+    int   releases;
+    int   held_item;
+    logic next_bank;
+    logic stuck;
+    logic early;
+
+    base       = handshakes;
+    final_item = 511 + surplus;
+    add_dwell(256, 255, 2'($urandom));
+    add_dwell(256, surplus == 0 ? 255 : -1, 2'($urandom));
+    items[$].gap = gap;
+    add_run(surplus);
+    add_dwell(256, 255, 2'($urandom));
+
+    // free no bank from sample 128 of the boundary dwell on
+    while (handshakes - base < 385) @(negedge clk);
+    bank_setting = 2'b00;
+
+    // Take the rest of the dwell, sample 255 and the surplus at once. After 32 cycles of a
+    // stopped stream both banks are freed until the next sample is taken, and after a second stop
+    // for the rest of the case, so that the later cases still run.
+    releases   = 0;
+    held_item  = 0;
+    low_cycles = 0;
+    while (handshakes - base <= final_item && releases < 2) begin
+      @(negedge clk);
+      next = handshakes - base;
+      if (bank_setting == 2'b11 && next > held_item) bank_setting = 2'b00;
+      if (!s_ready && next <= final_item && bank_setting == 2'b00) begin
+        if (low_cycles == 0 && next < 512) begin
+          fail($sformatf("%s: s_ready low with sample %0d next, bank_ready %b", name, next - 256,
+                         bank_ready));
+        end else if (low_cycles == 0) begin
+          fail($sformatf("%s: s_ready low with surplus sample %0d next, bank_ready %b", name,
+                         next - 512, bank_ready));
+        end
+        low_cycles++;
+        if (low_cycles == 32) begin
+          bank_setting = 2'b11;
+          held_item    = next;
+          low_cycles   = 0;
+          releases++;
+        end
+      end
+    end
+    stuck = releases > 0;
+
+    // hold sample 0 off while neither bank, then only the other bank, is free
+    wait_cycles = 0;
+    next_bank   = model_bank;
+    early       = 1'b0;
+    for (int n = 1; n <= 20 && !stuck && !early; n++) begin
+      if (s_ready) begin
+        fail($sformatf("%s: s_ready high %0d cycles after the s_last, bank_ready %b, next bank %0d",
+                       name, n, bank_ready, next_bank));
+        early = 1'b1;
+      end
+      if (n == 12) bank_setting = next_bank ? 2'b01 : 2'b10;
+      @(negedge clk);
+      wait_cycles++;
+    end
+    stuck = stuck | early;
+
+    // free the next dwell's bank: sample 0 must follow bank_ready within two cycles
+    if (!stuck) bank_setting = next_bank ? 2'b10 : 2'b01;
+    for (int n = 0; n < 8 && !stuck && handshakes - base == final_item + 1; n++) begin
+      if (n < 2 && s_ready) begin
+        fail($sformatf("%s: s_ready high before bank %0d was ready", name, next_bank));
+      end
+      @(negedge clk);
+      wait_cycles++;
+    end
+    if (!stuck && handshakes - base == final_item + 1) begin
+      fail($sformatf("%s: sample 0 not taken within 7 cycles after bank %0d became ready", name,
+                     next_bank));
+    end else if (!stuck && wait_cycles > 24) begin
+      fail($sformatf("%s: sample 0 taken %0d cycles after bank %0d became ready", name,
+                     wait_cycles - 22, next_bank));
+    end
+    bank_setting = 2'b11;
+    drain();
+
+    if (early) begin
+      $display("sample_in_tb: %s: s_ready rose before bank %0d was ready", name, next_bank);
+    end else if (stuck) begin
+      $display("sample_in_tb: %s: stream stopped before the s_last, banks released", name);
+    end else begin
+      $display("sample_in_tb: %s: s_ready low for %0d cycles after the s_last, sample 0 taken %0d %s",
+               name, wait_cycles - 1, wait_cycles - 22,
+               $sformatf("cycle(s) after bank %0d became ready", next_bank));
+    end
   endtask
 
   int seed = 1;
@@ -373,6 +486,17 @@ module sample_in_tb;
       if (kind == 3) add_dwell(256, 255, 2'd3);
     end
     drain();
+
+    // dwell boundaries with no bank free, sample 255 after 0, 1 and 12 idle cycles
+    random_environment = 1'b0;
+    valid_percent      = 100;
+    stall_percent      = 0;
+    boundary_case("complete dwell, gap 0", 0, 0);
+    boundary_case("complete dwell, gap 1", 1, 0);
+    boundary_case("complete dwell, gap 12", 12, 0);
+    boundary_case("discarded run, gap 0", 0, 200);
+    boundary_case("discarded run, gap 1", 1, 200);
+    boundary_case("discarded run, gap 12", 12, 200);
 
     // core reset in mid-traffic, then traffic again
     $display("sample_in_tb: reset in mid-traffic");
