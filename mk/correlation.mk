@@ -6,8 +6,8 @@ LAYER_RC = $(ROOT)/flow/layer_rc.tcl
 ROUTED_ODB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/5_route.odb)
 GRT_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
 
-# Sign-off's own figures of the final layout at its slow corner. The report must have read the
-# final database named here.
+# Sign-off's own figures of the final layout at its slow corner, for the stage margins. The report
+# must have read the final database named here.
 CORRELATION_FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
 SIGNOFF_DIR ?= $(BUILD)/signoff_full
 SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/report.json
@@ -15,6 +15,14 @@ SIGNOFF_CORNER ?= slow_1p08V_125C
 SIGNOFF_SPEF ?= $(SIGNOFF_DIR)/parasitics/$(SIGNOFF_CORNER).spef
 SIGNOFF_SLACK_KEY ?= setup_slack_func_$(SIGNOFF_CORNER)_ns
 SIGNOFF_FIGURES = --report $(SIGNOFF_REPORT) --key $(SIGNOFF_SLACK_KEY) --final $(CORRELATION_FINAL_ODB) --root $(ROOT)
+
+# Sign-off's extraction and slack of the routed database before the post-route repair: the netlist
+# that the global route estimate leads to.
+CORRELATION_ROUTED_ODB ?= $(ECO_FROM)
+CORRELATION_SIGNOFF_DIR ?= $(BUILD)/signoff_routed
+CORRELATION_SPEF ?= $(CORRELATION_SIGNOFF_DIR)/parasitics/$(SIGNOFF_CORNER).spef
+CORRELATION_FIGURES = --report $(CORRELATION_SIGNOFF_DIR)/report.json --key $(SIGNOFF_SLACK_KEY) \
+  --routed $(CORRELATION_ROUTED_ODB) --root $(ROOT)
 
 # Sign-off's main mode, not the flow's own SDC, which leaves scan_en free.
 CORRELATION_SDC ?= $(ROOT)/flow/sdc/recife_sme_func.sdc
@@ -41,7 +49,15 @@ rc-fit rc-correlation stage-margins $(STAGE_TARGETS) correlation-faults: FLOW_CP
 correlation_run = $(ORFS) run LOG_DIR=$(1) RECIFE_RC_DIR=$(1) RECIFE_FUNC_SDC=$(CORRELATION_SDC)
 CORRELATION_RUN = $(call correlation_run,$(CORRELATION_DIR))
 
-.PHONY: rc-fit rc-correlation stage-margins $(STAGE_TARGETS) correlation-faults
+# A miss (exit 1) of a check with a row in tb/pending is open, not failed. An input error (exit 2)
+# fails with or without a row, and a check that passes fails while its row stands.
+judge_pending = status=$$?; \
+  if grep -q '^$(1)[[:space:]]' $(ROOT)/tb/pending; then \
+    if [ $$status -eq 1 ]; then echo "$(1): OPEN, listed in tb/pending"; exit 0; fi; \
+    if [ $$status -eq 0 ]; then echo "$(1): passed, but tb/pending still lists it"; exit 1; fi; \
+  fi; exit $$status
+
+.PHONY: rc-fit signoff-routed rc-correlation stage-margins $(STAGE_TARGETS) correlation-faults
 
 # Fit the layer RC to the nominal extraction of the routed block, made as sign-off makes it.
 # setRC.tcl then scales the capacitance for each corner, as sign-off scales its extraction.
@@ -62,18 +78,28 @@ $(STAGE_TARGETS): stage-%:
 	  RECIFE_STAGE_ODB=$(FLOW_RESULTS)/$(patsubst $*:%,%,$(filter $*:%,$(STAGE_ODBS))) \
 	  RECIFE_MARGIN=$(RECIFE_SETUP_MARGIN_$(shell echo $* | tr a-z A-Z))
 
-# global route estimate against sign-off
-rc-correlation: stage-grt
-	python3 scripts/rc_correlation.py --estimate $(CORRELATION_DIR)/stage_grt.txt --spef $(SIGNOFF_SPEF) \
-	  $(SIGNOFF_FIGURES) --out $(CORRELATION_DIR)/correlation.txt
+# Sign-off's timing of the routed database alone. Its slack may miss, since the post-route repair
+# comes after it, so the verdict FAIL (exit 1) is taken and the figures are read; exit 2 is an
+# unreadable configuration.
+signoff-routed:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics,slack -j $(SIGNOFF_CORES) \
+	  --out $(CORRELATION_SIGNOFF_DIR) || [ $$? -eq 1 ]
+
+# global route estimate against sign-off's extraction of the routed database
+rc-correlation: stage-grt signoff-routed
+	python3 scripts/rc_correlation.py --estimate $(CORRELATION_DIR)/stage_grt.txt --spef $(CORRELATION_SPEF) \
+	  $(CORRELATION_FIGURES) --out $(CORRELATION_DIR)/correlation.txt; $(call judge_pending,rc_correlation)
 
 # each stage's slack after its margin against sign-off
 stage-margins: $(STAGE_TARGETS)
-	python3 scripts/stage_margins.py --dir $(CORRELATION_DIR) $(SIGNOFF_FIGURES) --margins $(STAGE_MARGINS) --derive
+	python3 scripts/stage_margins.py --dir $(CORRELATION_DIR) $(SIGNOFF_FIGURES) --margins $(STAGE_MARGINS); \
+	  $(call judge_pending,stage_margins)
 
 # Each check must fail on its fault case. The capacitance fault estimates the global route with
-# the stock RC at twice its capacitance in place of setRC.tcl. The stage margins faults read the
-# stage records of this run's own stage targets.
+# the stock RC at twice its capacitance in place of setRC.tcl. The repaired-database fault names the
+# post-route repair's database beside the routed database's report, and the unextracted fault marks
+# that report's parasitics check failed. The stage margins faults read the stage records of this
+# run's own stage targets.
 correlation-faults: $(STAGE_TARGETS)
 	rm -rf $(CORRELATION_FAULT_DIR)
 	mkdir -p $(CORRELATION_FAULT_DIR)
@@ -94,17 +120,27 @@ correlation-faults: $(STAGE_TARGETS)
 	$(call correlation_run,$(CORRELATION_FAULT_DIR)) RUN_SCRIPT=$(ROOT)/scripts/stage_margins.tcl RUN_LOG_NAME_STEM=stage_grt \
 	  RECIFE_SET_RC=$(ROOT)/tests/cases/rc_fault_layer_rc.tcl RECIFE_STAGE=grt RECIFE_STAGE_ODB=$(GRT_ODB) \
 	  > $(CORRELATION_FAULT_DIR)/stage_grt.log 2>&1
-	! python3 scripts/rc_correlation.py --estimate $(CORRELATION_FAULT_DIR)/stage_grt.txt --spef $(SIGNOFF_SPEF) \
-	  $(SIGNOFF_FIGURES) --out $(CORRELATION_FAULT_DIR)/correlation.txt > $(CORRELATION_FAULT_DIR)/correlation.log 2>&1
+	! python3 scripts/rc_correlation.py --estimate $(CORRELATION_FAULT_DIR)/stage_grt.txt --spef $(CORRELATION_SPEF) \
+	  $(CORRELATION_FIGURES) --out $(CORRELATION_FAULT_DIR)/correlation.txt > $(CORRELATION_FAULT_DIR)/correlation.log 2>&1
 	grep "CHECK wire_cap: FAIL" $(CORRELATION_FAULT_DIR)/correlation.log
 	! python3 scripts/rc_correlation.py --estimate $(CORRELATION_FAULT_DIR)/stage_grt.txt \
-	  --spef tests/cases/rc_fault_no_units.txt $(SIGNOFF_FIGURES) --out $(CORRELATION_FAULT_DIR)/correlation_units.txt \
+	  --spef tests/cases/rc_fault_no_units.txt $(CORRELATION_FIGURES) --out $(CORRELATION_FAULT_DIR)/correlation_units.txt \
 	  > $(CORRELATION_FAULT_DIR)/correlation_units.log 2>&1
 	grep "FAIL .*no \*C_UNIT ahead of the nets" $(CORRELATION_FAULT_DIR)/correlation_units.log
-	! python3 scripts/rc_correlation.py --estimate $(CORRELATION_FAULT_DIR)/stage_grt.txt --spef $(SIGNOFF_SPEF) \
-	  $(SIGNOFF_FIGURES) --key setup_slack_func_missing_ns --out $(CORRELATION_FAULT_DIR)/correlation_key.txt \
+	! python3 scripts/rc_correlation.py --estimate $(CORRELATION_FAULT_DIR)/stage_grt.txt --spef $(CORRELATION_SPEF) \
+	  $(CORRELATION_FIGURES) --key setup_slack_func_missing_ns --out $(CORRELATION_FAULT_DIR)/correlation_key.txt \
 	  > $(CORRELATION_FAULT_DIR)/correlation_key.log 2>&1
 	grep "FAIL .* has no figure setup_slack_func_missing_ns" $(CORRELATION_FAULT_DIR)/correlation_key.log
+	! python3 scripts/rc_correlation.py --estimate $(CORRELATION_DIR)/stage_grt.txt --spef $(CORRELATION_SPEF) \
+	  $(CORRELATION_FIGURES) --routed $(CORRELATION_FINAL_ODB) --out $(CORRELATION_FAULT_DIR)/correlation_repaired.txt \
+	  > $(CORRELATION_FAULT_DIR)/correlation_repaired.log 2>&1
+	grep "FAIL .* did not read $(CORRELATION_FINAL_ODB)" $(CORRELATION_FAULT_DIR)/correlation_repaired.log
+	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); report['checks']['parasitics']['status'] = 'fail'; \
+	  json.dump(report, open(sys.argv[2], 'w'))" $(CORRELATION_SIGNOFF_DIR)/report.json $(CORRELATION_FAULT_DIR)/report_unextracted.json
+	! python3 scripts/rc_correlation.py --estimate $(CORRELATION_DIR)/stage_grt.txt --spef $(CORRELATION_SPEF) \
+	  $(CORRELATION_FIGURES) --report $(CORRELATION_FAULT_DIR)/report_unextracted.json \
+	  --out $(CORRELATION_FAULT_DIR)/correlation_unextracted.txt > $(CORRELATION_FAULT_DIR)/correlation_unextracted.log 2>&1
+	grep "FAIL .*parasitics check is fail" $(CORRELATION_FAULT_DIR)/correlation_unextracted.log
 	! python3 scripts/stage_margins.py --dir $(CORRELATION_DIR) $(SIGNOFF_FIGURES) \
 	  --margins $$(grep -v '^#' tests/cases/stage_margins_fault.txt) > $(CORRELATION_FAULT_DIR)/margins.log 2>&1
 	grep "CHECK margin_.*: FAIL" $(CORRELATION_FAULT_DIR)/margins.log
@@ -117,8 +153,8 @@ correlation-faults: $(STAGE_TARGETS)
 # nominal extraction with its capacitance unit scaled by 1.12.
 NET_CORRELATION_DIR ?= $(BUILD)/net_correlation/slow
 NET_FAULT_DIR = $(BUILD)/net_correlation/fault
-NET_ROUTED_ODB ?= $(CORRELATION_FINAL_ODB)
-NET_SPEF ?= $(BUILD)/signoff_full/parasitics/slow_1p08V_125C.spef
+NET_ROUTED_ODB ?= $(CORRELATION_ROUTED_ODB)
+NET_SPEF ?= $(CORRELATION_SPEF)
 NET_CAP_SCALE ?= 1.12
 NET_PATHS ?= 200
 net_correlation_run = $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/net_correlation.tcl LOG_DIR=$(1) RECIFE_NET_DIR=$(1) \

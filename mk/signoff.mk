@@ -1,14 +1,14 @@
 # Recife-SME full sign-off from a clean checkout
 
 SIGNOFF_CONFIG_135 = signoff/recife_sme.toml
-SIGNOFF_STEPS = signoff-run own-checks clock-lead rc-correlation stage-margins xcheck whitener-regression views views-check pin-table-check
-SIGNOFF_STEPS_135 = signoff-run-135
+SIGNOFF_STEPS = signoff-run own-checks clock-lead rc-correlation stage-margins views views-check pin-table-check
+SIGNOFF_STEPS_135 = signoff-run-135 xcheck whitener-regression
 
 .PHONY: signoff signoff-lines signoff-steps signoff-run signoff-run-135
 
 # Every stage to GDS and the post-route stage, then two lines of steps side by side on the one
 # layout: the 150 MHz grade's sign-off with the project's own checks, and the 135 MHz grade's
-# sign-off. Each line runs on past a failing step and lists it; each prefixes its output with its grade.
+# sign-off with the checks of the RTL alone. Each line runs on past a failing step and lists it; each prefixes its output with its grade.
 signoff: $(BUILD)
 	$(MAKE) gds
 	$(MAKE) eco

@@ -12,9 +12,10 @@ CAP_LIMIT_PCT = 5.0
 SLACK_LIMIT_NS = 0.150
 
 
+# An input that cannot be read exits 2, a miss exits 1.
 def fail(message):
     print(f"rc_correlation: FAIL {message}")
-    sys.exit(1)
+    sys.exit(2)
 
 
 def compare(args):
@@ -25,17 +26,19 @@ def compare(args):
     grt_spef = record_value(estimate, args.estimate, "spef")
     print(f"rc_correlation: estimate of {grt_odb} at the {record_value(estimate, args.estimate, 'scene')} scene")
 
-    # sign-off's figures of the final layout
-    if not os.path.exists(args.final):
-        raise InputError(f"{args.final} not found")
-    if os.path.getmtime(grt_odb) > os.path.getmtime(args.final):
-        raise InputError(f"{grt_odb} is newer than {args.final}: not one run")
+    # sign-off's figures of the routed database that the estimate leads to
+    if not os.path.exists(args.routed):
+        raise InputError(f"{args.routed} not found")
+    if os.path.getmtime(grt_odb) > os.path.getmtime(args.routed):
+        raise InputError(f"{grt_odb} is newer than {args.routed}: not one run")
     report = read_report(args.report)
+    extraction = report.get("checks", {}).get("parasitics", {}).get("status")
+    if extraction != "pass":
+        raise InputError(f"{args.report}: sign-off's parasitics check is {extraction or 'missing'}, not pass")
     signoff_slack = report_figure(report, args.report, args.key)
-    read_instead = report_reading(report, args.root, args.final)
+    read_instead = report_reading(report, args.root, args.routed)
     if read_instead:
-        print(f"rc_correlation: note: {args.report} did not read {args.final} as it is now, "
-              f"but {read_instead}")
+        raise InputError(f"{args.report} did not read {args.routed} as it is now, but {read_instead}")
 
     # capacitance
     print(f"rc_correlation: reading {grt_spef}")
@@ -51,9 +54,8 @@ def compare(args):
     # keep the figures and their sources for the run record
     with open(args.out, "w") as handle:
         handle.write(f"grt_odb {grt_odb}\n")
-        handle.write(f"final_odb {args.final}\n")
+        handle.write(f"routed_odb {args.routed}\n")
         handle.write(f"signoff_report {args.report}\n")
-        handle.write(f"signoff_read_final {'yes' if read_instead is None else 'no, ' + read_instead}\n")
         handle.write(f"signoff_spef {args.spef}\n")
         handle.write(f"grt_wire_cap_pf {grt_cap:.4f}\n")
         handle.write(f"signoff_wire_cap_pf {signoff_cap:.4f}\n")
@@ -69,7 +71,7 @@ def main():
     parser.add_argument("--spef", required=True, help="sign-off's SPEF of the corner")
     parser.add_argument("--report", required=True, help="sign-off report.json")
     parser.add_argument("--key", required=True, help="the report's setup slack figure of the corner")
-    parser.add_argument("--final", required=True, help="final database that sign-off is to have read")
+    parser.add_argument("--routed", required=True, help="routed database that sign-off is to have read")
     parser.add_argument("--root", default=".", help="project root that the report's paths count from")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

@@ -14,9 +14,10 @@ STAGES = ["synth", "place", "cts", "grt"]
 WINDOW_NS = 0.300
 
 
+# An input that cannot be read exits 2, a miss exits 1.
 def fail(message):
     print(f"stage_margins: FAIL {message}")
-    sys.exit(1)
+    sys.exit(2)
 
 
 # Take sign-off's figure only where its report is of the final database in hand.

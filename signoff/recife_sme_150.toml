@@ -4,10 +4,15 @@ design = "design.json"
 patience = 4
 power.workload = "test=workload"
 
+# The layout is the post-route repair's. The layer RC correlation times the routed database before
+# that repair, as -D variant=base.
+[vars]
+variant = "final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/recife_sme/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/recife_sme/final/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/recife_sme/final/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/recife_sme/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/recife_sme/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
