@@ -408,6 +408,37 @@ proc balance_branches {branches means} {
   return $best_spread
 }
 
+# A register can hang on a long trunk net of the tree, far from the trunk's driver, and its clock
+# pin then passes sign-off's clock-pin slew limit (150 ps at the typical corner, about 0.21 ns at
+# the slow one). Each register clock pin over sink_slew_cap at the slow corner gets a 4x buffer of
+# its own beside the register, which makes it a leaf like its neighbours.
+set sink_slew_cap 0.18
+
+proc slow_clock_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $::sink_slew_cap} {
+      lappend sinks $pin
+      puts [format "eco: clock pin %s at %.3f ns (cap %.2f ns)" [get_full_name $pin] $slew $::sink_slew_cap]
+    }
+  }
+  return $sinks
+}
+
+proc buffer_clock_sinks {sinks} {
+  foreach pin $sinks {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getOrigin] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkpin_eco -net_name clkpin_eco_net
+  }
+}
+
 set_propagated_clock [all_clocks]
 set hold_cells $::env(HOLD_BUF_LIST)
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 -droute_end_iter 64]
@@ -446,7 +477,9 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   set lead [least_lead $macro_pins]
   set leading [expr {$lead >= $lead_target}]
   puts [format "eco: round %d, least SRAM lead %.3f ns (target %.2f ns)" $round $lead $lead_target]
-  if {[eco_clean $state] && $balanced && $leading && ![llength $opens]} {
+  set sinks [slow_clock_sinks]
+  puts [format "eco: round %d, %d register clock pins over %.2f ns" $round [llength $sinks] $sink_slew_cap]
+  if {[eco_clean $state] && $balanced && $leading && ![llength $opens] && ![llength $sinks]} {
     puts "eco: clean after [expr {$round - 1}] rounds of repair"
     break
   }
@@ -455,14 +488,16 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     break
   }
   if {$previous ne ""} {
-    lassign $previous previous_setup previous_hold previous_electrical previous_spread previous_lead previous_opens
+    lassign $previous previous_setup previous_hold previous_electrical previous_spread previous_lead previous_opens \
+      previous_sinks
     if {$setup <= $previous_setup && $hold <= $previous_hold && $electrical >= $previous_electrical
-        && $spread >= $previous_spread && $lead <= $previous_lead && [llength $opens] >= $previous_opens} {
+        && $spread >= $previous_spread && $lead <= $previous_lead && [llength $opens] >= $previous_opens
+        && [llength $sinks] >= $previous_sinks} {
       puts "eco: round [expr {$round - 1}] gained nothing, stopped"
       break
     }
   }
-  set previous [list {*}$state $spread $lead [llength $opens]]
+  set previous [list {*}$state $spread $lead [llength $opens] [llength $sinks]]
 
   # record every cell's master and place
   set before [dict create]
@@ -504,6 +539,9 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   }
   if {!$leading} {
     lead_macro_clocks $macro_pins
+  }
+  if {[llength $sinks]} {
+    buffer_clock_sinks $sinks
   }
   detailed_placement
   check_placement -verbose
