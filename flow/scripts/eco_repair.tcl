@@ -410,9 +410,11 @@ proc balance_branches {branches means} {
 
 # A register can hang on a long trunk net of the tree, far from the trunk's driver, and its clock
 # pin then passes sign-off's clock-pin slew limit (150 ps at the typical corner, about 0.21 ns at
-# the slow one). Each register clock pin over sink_slew_cap at the slow corner gets a 4x buffer of
-# its own beside the register, which makes it a leaf like its neighbours.
+# the slow one). Each register clock pin over sink_slew_cap at the slow corner moves to the nearest
+# leaf net of its own branch that drives fewer than eight pins (the Liberty fanout limit), like its
+# neighbours. A 4x buffer of its own beside the register would leave the long trunk as it is.
 set sink_slew_cap 0.18
+set rewired_nets {}
 
 proc slow_clock_sinks {} {
   set sinks {}
@@ -430,12 +432,86 @@ proc slow_clock_sinks {} {
   return $sinks
 }
 
-proc buffer_clock_sinks {sinks} {
+proc leaf_nets {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    lappend leaves [list $inst $net $loads [branch_of [$inst findITerm A]]]
+  }
+  return $leaves
+}
+
+proc rehang_clock_sinks {sinks} {
+  set leaves [leaf_nets]
   foreach pin $sinks {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getOrigin] x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clkpin_eco -net_name clkpin_eco_net
+    set iterm [sta::sta_to_db_pin $pin]
+    set register [$iterm getInst]
+    set branch [branch_of $iterm]
+    lassign [$register getOrigin] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf inst net loads leaf_branch
+      if {$leaf_branch ne $branch || $loads >= 8 || $net eq [$iterm getNet]} {
+        continue
+      }
+      lassign [$inst getOrigin] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: clock pin [get_full_name $pin]: no leaf net of branch $branch has room"
+      continue
+    }
+    lassign $best inst net
+    set old [$iterm getNet]
+    lappend ::rewired_nets $old $net
+    disconnect_pin [get_nets [$old getName]] $pin
+    connect_pin [get_nets [$net getName]] $pin
+    puts [format "eco: clock pin %s moved from %s to %s, %.1f um away" [get_full_name $pin] [$old getName] \
+      [$net getName] [ord::dbu_to_microns $best_distance]]
+    set leaves [leaf_nets]
+  }
+}
+
+# A tree net can run long enough that its far pins pass the same cap. Its driver is sized up,
+# one step a round, to 16x at most.
+proc slow_clock_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match clk* [$inst getName]] || ![string match sg13g2_buf_* $master]} {
+      continue
+    }
+    set slew [load_slew $inst]
+    if {$slew > $::sink_slew_cap} {
+      lappend nets $inst
+      puts [format "eco: clock buffer %s (%s) drives its pins at %.3f ns (cap %.2f ns)" [$inst getName] $master \
+        $slew $::sink_slew_cap]
+    }
+  }
+  return $nets
+}
+
+proc size_clock_drivers {drivers} {
+  set larger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
+    sg13g2_buf_8 sg13g2_buf_16]
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $larger $master]} {
+      replace_cell [$inst getName] [dict get $larger $master]
+    }
   }
 }
 
@@ -478,8 +554,11 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   set leading [expr {$lead >= $lead_target}]
   puts [format "eco: round %d, least SRAM lead %.3f ns (target %.2f ns)" $round $lead $lead_target]
   set sinks [slow_clock_sinks]
-  puts [format "eco: round %d, %d register clock pins over %.2f ns" $round [llength $sinks] $sink_slew_cap]
-  if {[eco_clean $state] && $balanced && $leading && ![llength $opens] && ![llength $sinks]} {
+  set slow_drivers [slow_clock_nets]
+  puts [format "eco: round %d, %d register clock pins and %d tree nets over %.2f ns" $round [llength $sinks] \
+    [llength $slow_drivers] $sink_slew_cap]
+  set slow_clocks [expr {[llength $sinks] + [llength $slow_drivers]}]
+  if {[eco_clean $state] && $balanced && $leading && ![llength $opens] && !$slow_clocks} {
     puts "eco: clean after [expr {$round - 1}] rounds of repair"
     break
   }
@@ -492,12 +571,12 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
       previous_sinks
     if {$setup <= $previous_setup && $hold <= $previous_hold && $electrical >= $previous_electrical
         && $spread >= $previous_spread && $lead <= $previous_lead && [llength $opens] >= $previous_opens
-        && [llength $sinks] >= $previous_sinks} {
+        && $slow_clocks >= $previous_sinks} {
       puts "eco: round [expr {$round - 1}] gained nothing, stopped"
       break
     }
   }
-  set previous [list {*}$state $spread $lead [llength $opens] [llength $sinks]]
+  set previous [list {*}$state $spread $lead [llength $opens] $slow_clocks]
 
   # record every cell's master and place
   set before [dict create]
@@ -540,9 +619,9 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   if {!$leading} {
     lead_macro_clocks $macro_pins
   }
-  if {[llength $sinks]} {
-    buffer_clock_sinks $sinks
-  }
+  set ::rewired_nets {}
+  rehang_clock_sinks $sinks
+  size_clock_drivers $slow_drivers
   detailed_placement
   check_placement -verbose
 
@@ -569,7 +648,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
       }
     }
   }
-  foreach net $opens {
+  foreach net [concat $opens $::rewired_nets] {
     if {![dict exists $cleared [$net getName]] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       dict set cleared [$net getName] 1
