@@ -406,6 +406,13 @@ against 0.693 ns at the tree stage. When a lead is under 0.62 ns, the stage trie
 (4x, 8x, 16x) of the buffers on that macro's own clock branch and keeps the sizes that give the
 most lead; there, an 8x buffer at the pin and a 16x repeater gave 0.667 ns once routed again.
 
+A register can also hang on a long trunk net of the tree, far from the trunk's driver, where its clock
+pin can pass sign-off's 150 ps limit at the typical corner. The stage gives each register clock pin over
+0.18 ns at the slow corner a 4x buffer of its own beside the register, and a round that leaves one
+counts as not clean. In the release 1.3.1 run two FFT registers on a level-6 net of the FFT tree read
+0.246 and 0.227 ns in the stage's first extraction and none was over in its second (run record "Sample
+port repair").
+
 Spare cells
 -----------
 

@@ -297,7 +297,7 @@ states.
      - ``REVISION``
      - read
      - 0x13
-     - [7:0] ``RELEASE``: the release of the layout, 0x13 for release 1.3, set by metal
+     - [7:0] ``RELEASE``: the release of the layout, 0x13 for releases 1.3 and 1.3.1, set by metal
 
 Fields not listed read as 0 and ignore writes.
 
@@ -309,8 +309,10 @@ Release number
 ~~~~~~~~~~~~~~
 
 ``ID`` reads 0x534D4501 in every release. ``REVISION.RELEASE`` tells releases apart from 1.3 on, with
-the major number in bits [7:4] and the minor in bits [3:0]. Releases 1.0 to 1.2 have no ``REVISION``
-register: a read of 0x050 there returns 0 with ``apb_pslverr`` high. Each bit of ``RELEASE`` comes from
+the major number in bits [7:4] and the minor in bits [3:0]. Release 1.3.1, whose only change at the
+ports is the ``s_ready`` of the sample stream, reads 0x13 as release 1.3 does, so ``REVISION`` does
+not tell those two apart. Releases 1.0 to 1.2 have no ``REVISION`` register: a read of 0x050 there
+returns 0 with ``apb_pslverr`` high. Each bit of ``RELEASE`` comes from
 a pair of tie cells, one of each polarity, placed beside each other, so a metal-only change sets a new
 release number by moving the bit's connection to the other cell of its pair.
 

@@ -401,6 +401,11 @@ The sample port keeps a count of samples within the dwell.
   A shorter run of surplus samples queues none.
 * The window code is read with sample 0. Every code selects its own table.
 
+The port waits for a free corner-turn bank only before a sample 0. Sample 255 goes into its dwell's
+own bank, and a discarded run goes into none, so ``s_ready`` stays high for both. Because ``s_ready``
+is registered, the port decides it from the sample taken in the same cycle and that sample's
+``s_last``.
+
 The drop marker is ``64'h0000_0000_0000_ffff``: zero signal power with nonzero width, which no processed
 gate produces. A marker leaves after every result of a dwell that was complete before it was dropped,
 and before every later one, so each word keeps its place in the stream. While four or more markers
@@ -414,10 +419,10 @@ Configuration
 -------------
 
 The APB registers hold the next configuration. An apply command copies them into the core's working
-configuration, which the core changes only between dwells, when the sample count is 0. The copy goes
-through a staging register, and it is committed only if no APB reset was seen from the request until
-three cycles after the copy, so the core never runs with a mix of old, new and default values. The
-acknowledge returns to the APB side once the working copy is written.
+configuration, which the core changes only between dwells, when the sample count is 0, or during a
+discarded run. The copy goes through a staging register, and it is committed only if no APB reset was
+seen from the request until three cycles after the copy, so the core never runs with a mix of old, new
+and default values. The acknowledge returns to the APB side once the working copy is written.
 
 A dwell uses the working configuration as it stood when its first sample was accepted at the port: the
 whitener's coefficients, the window code from ``s_window``, and the notch and noise settings, which
