@@ -8,27 +8,34 @@ and spectrum width for every gate. It runs at 135 MHz with one sample a cycle (r
 150 MHz grade), is configured over APB3, and is built on IHP SG13G2 as one flat block with six SRAM
 macros.
 
-![Routed layout of release 1.3: cell density with Metal5 and TopMetal1 (release 1.3, release run)](runs/layout_routed.png)
+![Routed layout of release 1.3.1: cell density with Metal5 and TopMetal1 (release 1.3.1 run)](runs/layout_routed.png)
 
-**Status: release 1.3 signed off.** Main holds release 1.3, a 150 MHz (6.667 ns) grade of release
-1.2's function on a new base layout that carries 63 spare-cell groups and a metal-set `REVISION`
-register (Recife-SME interface, Release number). The same layout is judged for the 135 MHz grade
-with that grade's limits and constraints. One `make signoff SIGNOFF_RECORD=--record` in a fresh clone
-of db813b3 ended `signoff: every step passed`, with `SIGNOFF PASS recife_sme_150: 28 passed` and
-`SIGNOFF PASS recife_sme: 28 passed` on the one layout and every one of the project's own checks
-passing (run record "Release 1.3", The release run).
-`signoff run signoff/recife_sme_150.toml --release` then passed on the same build (`SIGNOFF PASS
-recife_sme_150: 30 passed`, lock and record judged), and `make faults` there saw every project check
-fail on its fault cases (Releases, Release 1.3).
+**Status: release 1.3.1 passes sign-off at both grades; two items open.** Main holds
+release 1.3.1, release 1.3 with the sample port repaired: `s_ready` now waits for a free corner-turn
+bank only before a sample 0, and no longer falls before a sample 255 that follows an idle cycle or
+during a discarded run (Recife-SME interface, Sample stream). The block was laid out again from the
+repaired RTL on release 1.3's outline, pins and grid, at 150 MHz (6.667 ns), and the same layout is
+judged for the 135 MHz grade. `make signoff SIGNOFF_RECORD=--record` ran on 634bbd5; after its
+sign-off failed the clock-pin slew on one register, the post-route stage was extended (935caa7) and
+`make eco` and `make signoff-lines SIGNOFF_RECORD=--record` ran again on the same flow databases,
+ending with `SIGNOFF PASS recife_sme_150: 29 passed` and `SIGNOFF PASS recife_sme: 29 passed`
+(run record "Sample port repair"). Two of the project's own figures miss and are listed in `tb/pending` with their causes. The
+layer RC correlation, now judged on the routed database before post-route repair, misses on slack by
+62 ps (212 ps against 150 ps). `make clock-slew` finds five pins of one trunk net of the FFT clock
+tree over the constraints' 0.20 ns at the slow corner (324.3 ps at worst), a net that the extended
+post-route stage left long; sign-off's own clock-pin check passes. `REVISION` still reads 0x13, so software cannot tell
+release 1.3.1 from release 1.3.
 
-Release 1.2, the release before, is release 1.1's layout with one functional ECO: window
-code 3, which release 1.1 reserved, selects a rectangular window at half gain, and `STATUS` bit 2
-(`RESERVED_WINDOW`) is retired. It is built from its own commit (`git checkout 00cd8a8`, then
-`make signoff`), where the RTL and testbench patches and the ECO script are read
-(`git show 00cd8a8:eco/window_eco.tcl`, Recife-SME late changes). One `make signoff` in a fresh clone
-of that commit built both layouts and ended `signoff: every step passed`, with `SIGNOFF PASS` for
-release 1.1 and for the ECO and every one of the project's own checks passing on both (run record
-"Release 1.2"). Releases 1.0 and 1.1 are built from their own commits too (Releases).
+Release 1.3, the release before, is a 150 MHz grade of release 1.2's function on a new base layout
+that carries 63 spare-cell groups and a metal-set `REVISION` register (Recife-SME interface,
+Release number). It is built from its own commit (`git checkout db813b3`, then `make signoff`),
+where one `make signoff SIGNOFF_RECORD=--record` in a fresh clone ended `signoff: every step passed`
+(run record "Release 1.3", The release run). Release 1.2 is release 1.1's layout with one
+functional ECO: window code 3, which release 1.1 reserved, selects a rectangular window at half
+gain, and `STATUS` bit 2 (`RESERVED_WINDOW`) is retired. It is built from its own commit
+(`git checkout 00cd8a8`, then `make signoff`), where the RTL and testbench patches and the ECO script
+are read (`git show 00cd8a8:eco/window_eco.tcl`, Recife-SME late changes). Releases 1.0 and 1.1 are
+built from their own commits too (Releases).
 
 **RTL freeze.** Releases 1.0 to 1.2 share the RTL frozen at commit 8a0874f and the outline fixed
 from then on: die 1,756.80 × 1,254.96 µm (1.40:1), core 1,736.64 × 1,232.28 µm, sized for 53%
@@ -38,7 +45,10 @@ Release 1.1 changed no RTL. Release 1.2 changed it by a patch that its build app
 release 1.3 on, that change is part of `rtl/`, `tb/` and `model/`, and the flow builds the layout
 from them. Release 1.3's RTL, which adds the `REVISION` register, was frozen at commit 32d5746 on the
 same outline. Every RTL change after a freeze needs a reason from a report, a review or a failing test,
-and a change to a signed-off layout is made as an ECO (Recife-SME late changes).
+and a change to a signed-off layout is made as an ECO (Recife-SME late changes). Release 1.3.1
+changes the sample port alone (634bbd5), for a unit-bench test that release 1.3 fails, and was laid
+out anew by the flow rather than by ECO, so that the correlation and margin targets below are judged
+on a run of their own.
 
 The requirements name three window tables. Release 1.2 adds the fourth, rectangular one at the
 system's request for elevations without ground clutter, as a change to those requirements (design
@@ -46,52 +56,59 @@ review, E5).
 
 ## Targets and results
 
-**Release 1.3 figures, from the release run** (run record "Release 1.3", The release run: a fresh
-clone of db813b3, `make signoff SIGNOFF_RECORD=--record`). Each is of the one release 1.3 layout.
-Release 1.2's figures are in its run record and at its commit.
+**Release 1.3.1 figures, from the release 1.3.1 run** (run record "Sample port repair": the flow of
+634bbd5, then the post-route stage and both sign-off lines of 935caa7 on the same flow databases).
+Each is of the one release 1.3.1 layout. Release 1.3's figures are in its run record and at its
+commit.
 
 | Target | Specification | Result | Run, check |
 |---|---|---|---|
-| throughput | one gate every 256 cycles | 256 cycles (`bench_gate_cycles`) | release run, both sign-off configurations |
+| throughput | one gate every 256 cycles | 256 cycles (`bench_gate_cycles`) | release 1.3.1 run, both sign-off configurations |
 | latency | 640 cycles at most | 488 cycles, worst gate of every run (3.25 µs at 150 MHz, 3.61 µs at 135 MHz) | same |
 | testbench, gate-level simulation | every run passes | 16 of 16 on RTL, 24 of 24 on both netlists | same |
-| coverage | 90% of lines and branches | 99.81% of lines, 99.83% of branches; the `REVISION` read (`rtl/apb_regs.sv` lines 201 and 202) is not reached, since the locked testbench never reads 0x050 (the `apb_regs` unit bench does) | same |
+| sample port unit bench | `s_ready` high at sample 255 and through a discarded run | six dwell-boundary cases pass on the repaired RTL; release 1.3's RTL fails five of them | `make unit`, run record "Sample port repair" |
+| coverage | 90% of lines and branches | 99.81% of lines, 99.83% of branches; the `REVISION` read (`rtl/apb_regs.sv` lines 201 and 202) is not reached, since the locked testbench never reads 0x050 (the `apb_regs` unit bench does) | release 1.3.1 run, both sign-off configurations |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors `rtl/fft64.sv` line 76, `rtl/moment.sv` line 439) | same |
 | equivalence | every register of the layout against the RTL | `equiv` and `rtl` pass | same |
-| setup, slow corner, 150 MHz | no negative slack | +0.125 ns (func), +2.782 ns (shift, 25 MHz) | same, `recife_sme_150` |
-| setup, slow corner, 135 MHz | no negative slack | +0.865 ns (func) | same, `recife_sme` |
-| hold, all corners and modes | no negative slack | +0.053 ns (fast corner) | same, both |
+| setup, slow corner, 150 MHz | no negative slack | +0.141 ns (func, `m_ready` to `m_data[26]`), +2.534 ns (shift, 25 MHz) | same, `recife_sme_150` |
+| setup, slow corner, 135 MHz | no negative slack | +0.881 ns (func) | same, `recife_sme` |
+| hold, all corners and modes | no negative slack | +0.023 ns (fast corner, `u_sample_in.smp_data[6]` to a whitener scan input) | same, both |
 | DRC, LVS | no marker | clean; density rules not checked by sign-off, no metal fill drawn, SRAMs checked as black boxes | same |
-| static IR drop | 3% per rail, shared with the chip | 0.058% (0.69 mV) at 150 MHz, 0.052% at 135 MHz, *estimate*: typical-corner workload power, ideal feed points | same |
+| static IR drop | 3% per rail, shared with the chip | 0.038% (0.453 mV) at 150 MHz, 0.034% at 135 MHz, *estimate*: typical-corner workload power, ideal feed points | same |
 | die, pins, pin order | release 1.2's exactly | 1,756.80 × 1,254.96 µm; 208 pins and 276 shapes equal to release 1.2's abstract, in the same order on each edge | same, `make pin-table-check` |
-| power at 150 MHz (goal) | at most 65.5 mW (`power_mw`) | 55.77 mW | same, `recife_sme_150` goal |
-| power at 135 MHz (goal) | at most 59.0 mW (`power_mw`) | 50.23 mW | same, `recife_sme` goal |
-| standard-cell area (goal) | at most 870,000 µm², spare cells included (`cell_area_um2`) | 830,689 µm² | same, both goals |
-| spare cells | about 1%, no point of the rows farther than 150 µm from a group | 63 groups, 630 cells, 1.05% of 59,811 placed standard cells; 130.9 µm at worst | same, `make spare-check` |
-| revision field | tells release 1.3 from 1.2, set by metal | `REVISION` = 0x13; 8 tie pairs adjacent, one cell of each wired | same, `make spare-check` |
+| power at 150 MHz (goal) | at most 65.5 mW (`power_mw`) | 56.04 mW | same, `recife_sme_150` goal |
+| power at 135 MHz (goal) | at most 59.0 mW (`power_mw`) | 50.47 mW | same, `recife_sme` goal |
+| standard-cell area (goal) | at most 870,000 µm², spare cells included (`cell_area_um2`) | 835,457 µm² | same, both goals |
+| spare cells | about 1%, no point of the rows farther than 150 µm from a group | 63 groups, 630 cells, 1.05% of 60,035 placed standard cells; 130.9 µm at worst | same, `make spare-check` |
+| revision field | tells release 1.3 from 1.2, set by metal | `REVISION` = 0x13, as in release 1.3; 8 tie pairs adjacent, one cell of each wired | same, `make spare-check` |
 | scan chains | eight, shifting | eight chains shift 128 bits each, no mismatch, at 669, 669, 669, 672, 671, 669, 670 and 282 flops | same, `make scan-shift` |
-| clock-pin slew, typical corner | 150 ps (sign-off) | 81.3 ps | same, `clocks` |
-| clock-path transition | 0.20 ns at every tree pin (SDC) | 177.2 ps at worst (slow corner, an FFT register-trunk buffer input); the working build had missed with 222.4 ps on a 4x root load, which the post-route trim now keeps under 0.18 ns | same, `make clock-slew` |
-| clock branch balance (plan) | branch means of `clk` within 0.08 ns | 0.058 ns at slow, 0.029 ns at fast | same, `make clock-lead` |
-| SRAM clock lead (plan) | 0.6 ns at slow, 0.2 ns at every corner | 0.629 ns at slow, 0.255 ns at fast, at least | same |
+| clock-pin slew, typical corner | 150 ps (sign-off) | 90.2 ps | same, `clocks` |
+| clock-path transition | 0.20 ns at every tree pin (SDC) | **misses**: five pins over 0.20 ns at the slow corner (324.3 ps at `clkbuf_leaf_18_fft_clk_regs/A`) and two at typical (223.4 ps), all on one level-6 trunk net of the FFT tree; open in `tb/pending` | same, `make clock-slew` |
+| clock branch balance (plan) | branch means of `clk` within 0.08 ns | 0.047 ns at slow, 0.044 ns at fast | same, `make clock-lead` |
+| SRAM clock lead (plan) | 0.6 ns at slow, 0.2 ns at every corner | 0.666 ns at slow, 0.266 ns at fast, at least | same |
 | four-state reset | no unknown control output after reset | 555 samples, none unknown | same, `make xcheck` |
 | TopMetal2 | none drawn | none | same, `make tm2-spacing` |
-| grid current density | kit's DC limits | 26.5% of the Metal1 limit at worst, *estimate*: typical-corner currents | same, `make current-density` |
-| idle standard-cell power | 15% of full load at most | 11.4% (8.84 of 77.48 mW) at 150 MHz, *estimate*: typical corner | same, `make idle-power` |
-| layer RC correlation | capacitance within 5%, slack within 150 ps | +0.43% and -71 ps, release 1.1's fit kept | same, `make rc-correlation` |
-| stage margins | each stage at or below sign-off, within 300 ps | -159, -168, -168 and -161 ps (synthesis, placement, tree, global route), with the margins -2.05, -0.15, -0.17 and +0.09 ns derived from the working build's run of the same flow databases | same, `make stage-margins` |
+| grid current density | kit's DC limits | 17.7% of the Metal1 limit at worst, *estimate*: typical-corner currents | same, `make current-density` |
+| idle standard-cell power | 15% of full load at most | 11.5% (8.93 of 77.86 mW) at 150 MHz, *estimate*: typical corner | same, `make idle-power` |
+| layer RC correlation | capacitance within 5%, slack within 150 ps, both at global route against the routed database's extraction | -0.13% and +212 ps: the slack **misses** by 62 ps, open in `tb/pending` (cause: short Metal2 and Metal3 nets of 1x drivers on the whitener's worst path carry more coupling than the fitted layer RC gives); release 1.1's fit kept | same, `make rc-correlation` on `base/6_final.odb` |
+| stage margins | each stage at or below sign-off, within 300 ps | -156, -48, -218 and -206 ps (synthesis, placement, tree, global route), with release 1.3's margins -2.05, -0.15, -0.17 and +0.09 ns, not derived again | same, `make stage-margins` |
 | hand-off views | each checked against the database | 55 of 55 checks pass, the 135 MHz functional constraints view included | same, `make views-check` |
 
 The timing figures of sign-off rest on the kit's SRAM Liberty views at each corner.
 
-What release 1.3 leaves unchecked or thin: sign-off checks no density and no metal fill is drawn,
-DRC and LVS see the SRAMs as black boxes, and IR drop, idle power and grid current density rest on
-the typical corner. The locked testbench never reads `REVISION`, so its read is covered only by the
-`apb_regs` unit bench. At 150 MHz the path from `m_ready` into the 64 `m_data` registers holds the
-worst setup slack (+0.125 ns) and needed repair at every stage. The branch means of `clk` lie
-0.058 ns apart, inside the plan's 0.08 ns but near the post-route stage's 0.06 ns aim. In the timing
-model `m_valid` leaves 0.60 ns later than in release 1.2 (4.141 ns clock to output at the slow
-corner), within the port budget that sign-off judged.
+What release 1.3.1 leaves open, unchecked or thin: the layer RC correlation's slack misses, and
+`make clock-slew` finds one trunk net of the FFT tree over 0.20 ns at its far pins (above). Because
+`make clock-slew` failed, `make own-checks` stopped before its TopMetal2, current-density and
+spare-cell checks, which then ran by hand on the same database and passed.
+`REVISION` reads 0x13 in release 1.3 and in release 1.3.1, so software cannot tell them apart; a
+metal-only change of the revision ties could set a new value. Sign-off checks no density and no
+metal fill is drawn, DRC and LVS see the SRAMs as black boxes, and IR drop, idle power and grid
+current density rest on the typical corner. The locked testbench never reads `REVISION`, so its
+read is covered only by the `apb_regs` unit bench. At 150 MHz the path from `m_ready` into the 64
+`m_data` registers holds the worst setup slack (+0.141 ns). Hold keeps +0.023 ns at the fast corner,
+30 ps less than release 1.3. The unit bench's new cases hold `bank_ready` low from sample 128 and
+do not try `bank_ready` falling near the final `s_last`, or `marker_room` low together with no bank
+free.
 
 The placed size is planned at the measured 59,143 cells rather than the estimate, because the kit has
 no full-adder cell and every flip-flop without a reset needs a tie, and the plan breaks it down by
@@ -107,14 +124,83 @@ repair, so the routed block holds 58,179 cells against 63,581 in release 1.0, an
 | 1.1 | 12d10cc (flow and scripts); documents and run records follow it | `git checkout 12d10cc`, then `make signoff` | `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults`; `--release`: `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` | "Release 1.1" | clock tree rooted at the registers' centre with 4x leaves and 8x levels, branches and SRAM leads trimmed after routing; shared tie cells; power recovery after each repair; layer capacitance fitted on long nets; goals of 59.0 mW and 855,000 µm²; the plan's clock budgets judged by `make clock-lead`; open items in `tb/pending` |
 | 1.2 | 00cd8a8 | `git checkout 00cd8a8`, then `make signoff` | `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` (release 1.1's layout) and `SIGNOFF PASS recife_sme_eco: 31 passed; not applicable: rebuilt, levels, faults` (the ECO); `--release` of the ECO: `SIGNOFF PASS recife_sme_eco: 31 passed; not applicable: rebuilt, levels, faults` | "Release 1.2" | window code 3 selects a rectangular window at half gain and `STATUS` bit 2 reads 0, by a functional ECO on release 1.1's layout (`eco/` at 00cd8a8); ECO sign-off configuration with a `[frozen]` table; release 1.1's checks and the ECO's run side by side in `make signoff` |
 | 1.3 | db813b3 (flow and scripts); records and documents follow it | `git checkout db813b3`, then `make signoff` (the release run added `SIGNOFF_RECORD=--record`) | `SIGNOFF PASS recife_sme_150: 28 passed` and `SIGNOFF PASS recife_sme: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (150 and 135 MHz on one layout); `--release` of the 150 MHz grade: `SIGNOFF PASS recife_sme_150: 30 passed; not applicable: frozen, rebuilt, levels, faults` | "Release 1.3" | 150 MHz grade on a new all-layer layout, judged at 135 MHz too; 63 spare-cell groups; metal-set `REVISION` register at 0x050; slew-capped post-route branch trim; stage margins derived anew |
+| 1.3.1 | 935caa7 (flow and scripts; the inputs of its flow stages before the post-route stage equal those of 634bbd5, on which the flow databases were built); records and documents follow it | `git checkout 935caa7`, then `make signoff` | `SIGNOFF PASS recife_sme_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and `SIGNOFF PASS recife_sme: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (150 and 135 MHz on one layout); `make signoff` ends `failed: own-checks` on `make clock-slew`; `rc_correlation` and `clock_slew` open in `tb/pending` | "Sample port repair" | `s_ready` waits for a bank only before a sample 0; a new layout from that RTL; a 4x buffer beside each register clock pin over 0.18 ns after routing; the layer RC correlation judged on the routed database before post-route repair; stage margins of release 1.3 judged on a new run |
 
-Main builds release 1.3. Each signed-off release is built from its own commit with the command in
-its row. The release 1.2 run rebuilt release 1.1's final database byte for byte from 00cd8a8 as well.
+Main builds release 1.3.1. Each signed-off release is built from its own commit with the command in
+its row. No script or patch of an earlier ECO or metal change is left that the release 1.3.1 layout
+does not use: release 1.2's ECO files are read at 00cd8a8 (`git show 00cd8a8:eco/window_eco.tcl`). The release 1.2 run rebuilt release 1.1's final database byte for byte from 00cd8a8 as well.
 For release 1.0, commit b6ff26b changes no RTL, constraint, flow script or flow setting against
 f97b15a, whose clean run built the release, but `make signoff` has not been run on b6ff26b itself.
 The command names the thread counts because the Makefile of b6ff26b defaults to eight flow threads,
 and a layout repeats exactly only at the thread count it was built with. From release 1.1 on, the
 defaults are those seven threads.
+
+### Release 1.3.1
+
+Release 1.3's sample port decided its registered `s_ready` as if sample 255 were taken in every cycle
+that waited for it, and as if every sample of a discarded run could be a sample 0, so with no bank
+free it could stall a dwell one sample short or a malformed stream for as long as `m_ready` stayed
+low. The port now decides from the sample taken in the same cycle and its `s_last` (330f115,
+634bbd5), and six new unit-bench cases fail on release 1.3's RTL and pass on the repaired one
+(304c20e). The locked testbench, the unit benches, the whitener regression, coverage and the mutants
+ran again and passed with release 1.3's figures.
+
+`make signoff SIGNOFF_RECORD=--record` on 634bbd5 built the layout with the Makefile's defaults (flow
+79 min). Its first post-route stage was clean, but both grades' sign-off then failed `clocks` on one
+register clock pin, `u_fft.memory_enable`, at 155.2 ps against 150 ps at the typical corner. It and
+one more register hang on a level-6 trunk net of the FFT tree, 200 to 250 µm from its driver. The
+post-route stage now gives each register clock pin over 0.18 ns at the slow corner a 4x buffer beside
+it (935caa7), and `make eco` and `make signoff-lines SIGNOFF_RECORD=--record` ran again on the same
+flow databases:
+
+```
+135: SIGNOFF PASS recife_sme: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+135: signoff: every step passed
+150: SIGNOFF PASS recife_sme_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+150: clock_slew: FAIL 4 corner and mode pairs over the limit
+150: CHECK setup_slack: FAIL +212 ps (limit 150 ps)
+150: rc_correlation: OPEN, listed in tb/pending
+150: views-check: 55 passed, 0 failed
+150: signoff: failed: own-checks
+signoff: failed, see the lines above that start 150: signoff: failed or 135: signoff: failed
+```
+
+`make clock-slew` then read five pins of the FFT tree's trunk net `clknet_6_22_0_fft_clk_regs` over
+the constraints' 0.20 ns at the slow corner, 324.3 ps at worst at a leaf buffer's input. The net runs
+300 µm each way from its 8x driver with 313 fF of wire, and the two buffers that the extended stage
+hung on it for the registers kept it as long as before, although sign-off's check of the register
+clock pins now reads 90.2 ps. The miss stands in `tb/pending`. The post-route stage of 3970e12 moves
+such a register pin to the nearest leaf net of its branch instead and sizes up a tree buffer whose
+pins pass 0.18 ns; it ran only as a trial session on `base/6_final.odb` (run record "Sample port
+repair", The clock-slew miss).
+
+The layer RC correlation now compares the global route estimate with sign-off's own extraction and
+timing of `base/6_final.odb`, the routed database before post-route repair (`make signoff-routed`).
+The capacitance agrees (-0.13%), but the slack reads +0.024 ns estimated against -0.188 ns
+extracted, 212 ps apart against 150 ps. `make net-correlation` puts most of it on short Metal2 and
+Metal3 nets of 1x drivers on the whitener's worst path, which carry 20 to 40% more capacitance,
+mostly coupling, than the fitted layer RC gives, while the total over all nets agrees. Closing it
+needs an estimate that sees the local wiring density and another layout run, so the miss stands in
+`tb/pending` and `make rc-correlation` reports it as open. Judged as before, against the post-route
+repair's database, release 1.3 had read -71 ps; like for like it was 414 ps apart.
+
+The stage margins stay release 1.3's (-2.05, -0.15, -0.17 and +0.09 ns) and were judged on this run,
+which they were not derived from. Every stage lands inside the 300 ps window under sign-off's
++0.141 ns: synthesis at -156 ps, placement at -48 ps, the clock tree at -218 ps and global route at
+-206 ps. Placement lies closest to sign-off, 48 ps under it.
+
+| Figure | Release 1.3 | Release 1.3.1 |
+|---|---|---|
+| setup, slow corner, func | +0.125 ns at 6.667 ns; +0.865 ns at 7.407 ns | +0.141 ns at 6.667 ns; +0.881 ns at 7.407 ns |
+| setup, shift at 25 MHz | +2.782 ns | +2.534 ns |
+| hold, fast corner | +0.053 ns | +0.023 ns |
+| `power_mw` | 55.77 at 150 MHz, 50.23 at 135 MHz | 56.04 at 150 MHz, 50.47 at 135 MHz |
+| `cell_area_um2`, placed cells | 830,689 µm², 59,836 | 835,457 µm², 60,077 |
+| wire length, vias | 2,179,013 µm, 376,509 | 2,224,501 µm, 377,893 |
+| `clk` mean arrival at slow, skew over all registers | 2.221 ns, 0.548 ns | 2.106 ns, 0.677 ns |
+| clock-pin slew, typical corner | 81.3 ps | 90.2 ps |
+| layer RC correlation, capacitance and slack | +0.43% and -71 ps against the post-route repair's database | -0.13% and +212 ps against the routed database before it (open) |
+| run time, seven threads | 62 min flow, 24 min post-route stage with report and GDS, 31 min both sign-offs, 32 min own checks and views | 79 min flow, 33 min post-route stage with report and GDS, 56 min both sign-offs, 23 min own checks, correlation, margins and views |
 
 ### Release 1.3
 
@@ -339,7 +425,9 @@ passed in 30 min 6 s. From release 1.3 on, `make ci` runs the 135 MHz configurat
 in place of those two steps, and its flow line overlaps the fault cases with placement and the early
 sign-off with the placed checks. From a fresh clone of db813b3 with an empty home folder, pinned to
 the eight CPUs 7-14 beside the release run's flow, it passed in 15 min 3 s, and from a fresh clone of
-54f6a50 with an empty home folder, alone on the 15 cores, in 15 min 29 s.
+54f6a50 with an empty home folder, alone on the 15 cores, in 15 min 29 s. From a fresh clone of
+935caa7 (release 1.3.1's flow and scripts) with an empty home folder and a bare environment, pinned to
+CPUs 7-14 with `FLOW_CPUS=7-13` beside the post-route stage on CPUs 0-6, it passed in 23 min 50 s.
 
 The flow runs `NUM_CORES` threads on the CPUs `FLOW_CPUS`, 7 on 0-6 by default, and sign-off
 `SIGNOFF_CORES` jobs, 7 by default. Keep these defaults for `make signoff`, since a layout repeats
@@ -357,16 +445,17 @@ which moves them between CPUs but leaves the thread count as it was.
 | `make views` | the hand-off views from the routed database (`FINAL_ODB`), into `build/views/` |
 | `make views-check` | each view against that database; `make views-check-faults` shows it failing on damaged copies |
 | `make eco` | the post-route repair stage on sign-off's extraction, into the `final` variant that sign-off reads |
-| `make signoff` | every stage from a clean checkout to GDS and the post-route repair, then two lines side by side on the one layout, with their output prefixed `150:` and `135:`: `signoff run` of the 150 MHz grade with the project's own checks, and `make signoff-run-135`; seven flow threads on CPUs 0-6 and seven sign-off jobs |
+| `make signoff` | every stage from a clean checkout to GDS and the post-route repair, then two lines side by side on the one layout, with their output prefixed `150:` and `135:`: `signoff run` of the 150 MHz grade with the project's own checks and the correlation and margin checks, and `make signoff-run-135` with the four-state reset check and the whitener regression; seven flow threads on CPUs 0-6 and seven sign-off jobs |
 | `make signoff-lines` | the two lines of `make signoff` alone on the layout as built; `SIGNOFF_RECORD=--record` renews both grades' records |
 | `make signoff-run-135` | `signoff run signoff/recife_sme.toml`, the sign-off of the 135 MHz grade on the same layout, with its own limits and constraints (`flow/sdc/recife_sme_func_135.sdc`) |
 | `make own-checks` | scan shift, idle power, clock-tree slew, TopMetal2 spacing, grid current density and the spare cells and revision ties (`make spare-check`) on the signed-off layout |
 | `make pin-table-check` | the views' abstract against release 1.2's pin table (`tests/cases/pins_release_1_2.csv`, written by `scripts/pin_table.py`); `make pin-table-fault` shows it failing on a moved pin |
 | `make clock-report` | skew, insertion delay, the branch balance of `clk` (0.08 ns) and SRAM clock lead at the slow and fast corners on the clock-tree database; `make clock-lead` gives the same on the signed-off layout with sign-off's parasitics |
-| `make rc-correlation` | total wire capacitance and worst setup slack, global route against sign-off's extraction at the slow corner |
-| `make stage-margins` | each stage's setup slack, less its margin, against sign-off's slow-corner slack |
+| `make rc-correlation` | total wire capacitance and worst setup slack, global route against sign-off's extraction of the routed database before post-route repair (`make signoff-routed`) at the slow corner; a miss with a row in `tb/pending` is open |
+| `make signoff-routed` | `signoff run --only parasitics,slack` of the 150 MHz grade on `base/6_final.odb`, into `build/signoff_routed/`; its slack may miss, since the post-route repair follows |
+| `make stage-margins` | each stage's setup slack, less its margin, against sign-off's slow-corner slack of the signed-off layout; a miss with a row in `tb/pending` is open |
 | `make rc-fit` | fits the layer RC in `flow/layer_rc.tcl` to the nominal extraction of the routed block |
-| `make net-correlation` | the worst paths net by net, global route against sign-off's extraction at the slow corner |
+| `make net-correlation` | the worst paths net by net, global route against the same extraction as `make rc-correlation` |
 | `make cell-breakdown` | cells and area by class and by unit, on the placed and the signed-off databases |
 | `make buffer-need` | the repair buffers binned by sign-off's setup slack through them, on the signed-off layout |
 | `make power-sources` | writes the IR check's supply feed points into the settings that both grades share, from the grid's TopMetal1 pins |
