@@ -5,30 +5,94 @@ Recife-SME is one flat hard block, 1.4 times as wide as it is tall, with six SRA
 takes range gates on a sample stream at its west edge, returns moments at its east edge, and is
 configured over APB3 at its north edge. You place it as a macro, feed its TopMetal1 supply pins from
 your TopMetal2 straps, drive its two clocks and two resets, and time its ports with the hand-off
-views of release 1.3 (Hand-off views). The ports and registers are specified in the interface
+views of release 1.3.1 (Hand-off views). The ports and registers are specified in the interface
 document, and the floorplan, grid, clock tree and spare cells in the floorplan document.
 
-These notes describe release 1.3, which has release 1.2's function on a new base layout in every
-layer. The layout carries 63 groups of spare cells and a ``REVISION`` register whose value is set in
-metal, so that a later change can be made in the metal layers alone. It is closed at 150 MHz
-(6.667 ns), and the same layout is also signed off at 135 MHz (7.407 ns), so one block serves a chip
-of either grade. You choose the grade by the clock that you drive and the constraints view that you
-time with (Clocks). On main, ``make signoff`` builds the layout and then runs the sign-off of both
-grades side by side. Release 1.2 is still built from its commit (``git checkout 00cd8a8``, then
-``make signoff``).
+These notes describe release 1.3.1, a new layout of the whole block in every layer. Its function is
+release 1.3's apart from one repair of the sample stream's ``s_ready`` (Changes from release 1.3). The
+layout carries 63 groups of spare cells and a ``REVISION`` register whose value is set in metal, so that
+a later change can be made in the metal layers alone. It is closed at 150 MHz (6.667 ns), and the same
+layout is also signed off at 135 MHz (7.407 ns), so one block serves a chip of either grade. You choose
+the grade by the clock that you drive and the constraints view that you time with (Clocks). At commit
+935caa7, ``make signoff`` builds the layout and then runs the sign-off of both grades side by side.
+Release 1.3 is built from commit db813b3 and release 1.2 from commit 00cd8a8, each with ``make
+signoff``.
 
-Every figure of release 1.3 below comes from the release run (run record "Release 1.3", The release
-run). It was one ``make signoff`` in a fresh clone of commit db813b3, which built the layout, signed
-it off at both grades on the one final database and then ran every own check of the 150 MHz line on
-that database. Both grades gave SIGNOFF PASS, with 28 checks passed in each and none failed. The
-150 MHz line then passed ``make scan-shift``, ``make idle-power`` at 6.667 ns, ``make clock-slew``,
-``make tm2-spacing``, ``make current-density``, ``make spare-check``, ``make clock-lead``,
-``make rc-correlation``, ``make stage-margins``, the four-state reset check (``make xcheck``) and the
-whitener regression. It wrote the hand-off views, ``make views-check`` passed 55 of 55 checks, and
-``make pin-table-check`` passed. Figures of release 1.2 are given only beside those of release 1.3,
-for comparison, and are labelled as release 1.2's. Where the release run did not measure a figure,
-these notes say so. Figures marked *estimate* rest on the typical corner alone or on the SRAMs'
-abstract views. Targets come from the specification and are final.
+Every figure of release 1.3.1 below comes from the release 1.3.1 run (run record "Sample port
+repair"). It was one ``make signoff SIGNOFF_RECORD=--record`` in the working tree at commit 634bbd5,
+which built the layout from the repaired RTL. The post-route stage and both sign-off lines then ran
+again at commit 935caa7 on the same flow databases (``make eco``, then
+``make signoff-lines SIGNOFF_RECORD=--record``), and that pass gave the final database, its sign-off
+and its views. Both grades gave SIGNOFF PASS, with 29 checks passed in each, none failed, and frozen,
+rebuilt, levels, faults and record not applicable. The 135 MHz line then passed the four-state reset
+check (``make xcheck``) and the whitener regression. The 150 MHz line passed ``make scan-shift`` and
+``make idle-power`` at 6.667 ns, but ``make clock-slew`` failed on one net of the FFT clock tree
+(Clocks). ``make own-checks`` stopped there, and the line ended with ``signoff: failed: own-checks``.
+The line went on to pass ``make clock-lead`` and ``make stage-margins``, and ``make rc-correlation``
+reported the layer RC correlation as open. There the global-route estimate of the worst setup slack
+lies 212 ps from sign-off's extraction of the routed database before post-route repair, against a
+limit of 150 ps, while the wire capacitance agrees within 0.13%. The line wrote the hand-off views,
+``make views-check`` passed 55 of 55 checks, and ``make pin-table-check`` passed. The three checks
+that ``make own-checks`` did not reach, ``make tm2-spacing``, ``make current-density`` and
+``make spare-check``, were then run by hand on the same database and passed. The clock transition
+miss and the RC correlation stand open in the project's list of pending items, so release 1.3.1
+passes sign-off at both grades but fails one of the project's checks and leaves another open.
+
+Figures of releases 1.2 and 1.3 are given only beside those of release 1.3.1, for comparison, and
+are labelled as theirs. Where the release 1.3.1 run did not measure a figure, these notes say so.
+Figures marked *estimate* rest on the typical corner alone or on the SRAMs' abstract views. Targets
+come from the specification and are final.
+
+Changes from release 1.3
+------------------------
+
+Release 1.3.1 repairs the sample stream's ``s_ready``. Everything else at the ports and registers is
+release 1.3's, and the new layout moves the clock insertion delays and the port timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.3.1
+   * - ``s_ready``
+     - can be held low before a sample 255 offered after an idle cycle, and through a discarded run,
+       while no corner-turn bank is free
+     - stays high there, and falls only before a sample 0 that no bank can take (Recife-SME
+       interface, section Sample stream)
+   * - ``REVISION`` at 0x050
+     - reads 0x13
+     - reads 0x13, unchanged
+   * - layout
+     - a new layout in every layer, with 63 spare-cell groups and 16 revision tie cells
+     - a new layout in every layer, with the same outline, pins, spare-cell groups and revision tie
+       cells
+   * - standard cells
+     - 59,836, spare cells included
+     - 60,077, spare cells included
+   * - scan chains 0 to 7
+     - 669, 669, 669, 672, 671, 669, 670 and 282 flip-flops
+     - the same lengths, stitched again on the new placement
+   * - mean arrival of ``clk`` at its registers, slow corner
+     - 2.221 ns
+     - 2.106 ns
+   * - insertion delay of ``clk`` in the timing model, slow corner, at most
+     - 2.460 ns
+     - 2.497 ns
+   * - moment stream in the timing model, slow corner, largest clock to output and largest hold
+     - 4.141 ns (``m_valid``) and 1.572 ns (``m_ready``)
+     - 3.286 ns (``m_valid``) and 1.320 ns (``m_ready``)
+   * - sample stream in the timing model, slow corner, largest setup, hold and clock to output
+     - -0.513 ns, 1.231 ns and 3.761 ns
+     - 0.132 ns (``s_valid``), 1.099 ns (``s_last``) and 3.447 ns (``s_ready``)
+
+``REVISION`` cannot tell release 1.3.1 from release 1.3 (Recife-SME interface, section Release
+number). The outline, the pins and their order, the supply pins, the port budgets, the modes, the
+corners and the OCV derates are release 1.3's. The clock tree and the placement are new, so a chip
+tree balanced to release 1.3's model must be balanced again to release 1.3.1's, and scan patterns
+must be generated again on the release 1.3.1 netlist. Note that the sample stream's largest setup
+figure is now positive, so ``s_valid`` must reach the block's pin 0.132 ns before the clock edge at
+the slow corner, where release 1.3 accepted it after the edge.
 
 Changes from release 1.2
 ------------------------
@@ -76,22 +140,14 @@ faster grade, and its new layout moves the clock insertion delays and the port t
      - 3.537 ns and 1.066 ns
      - 4.141 ns (``m_valid``) and 1.572 ns (``m_ready``)
 
-Software tells release 1.3 from earlier releases by ``REVISION`` (Identification). ``ID`` is
-unchanged, and releases 1.0 to 1.2 answer a read of 0x050 with 0 and ``apb_pslverr`` high, so
-software that reads ``REVISION`` on an older block must accept that error.
-
-The ports, the pins and their order, the outline and the supply pins are release 1.2's. In the
-release run ``make pin-table-check`` found the abstract's outline, its 208 pins and their 276 shapes
-equal to release 1.2's, in the same order (Checking the views). The port budgets in nanoseconds, the
-modes, the resets, the corners and the OCV derates are those of release 1.2.
-
-The clock tree and the placement are new, so the clock arrivals and every arc of the timing models
-have moved (Clocks, Port timing). A chip tree balanced to release 1.2's model must be balanced
-again. The moment stream moved most. At the slow corner its largest clock to output is 0.60 ns
-later than release 1.2's, and ``m_ready`` needs 0.51 ns more hold. Note that the name
-``recife_sme_func.sdc`` now stands for the 150 MHz grade, so a 135 MHz chip that timed with
-release 1.2's view must take ``recife_sme_func_135.sdc`` instead. Scan patterns must be generated
-again on the release 1.3 netlist, because the chains were stitched again on the new placement.
+Releases 1.0 to 1.2 answer a read of 0x050 with 0 and ``apb_pslverr`` high, so software that reads
+``REVISION`` on an older block must accept that error. ``ID`` is unchanged. The ports, the pins and
+their order, the outline, the supply pins, the port budgets in nanoseconds, the modes, the resets,
+the corners and the OCV derates of release 1.3 are release 1.2's. Its new clock tree moved the port
+timing, most of all on the moment stream, whose largest clock to output was 0.60 ns later than
+release 1.2's at the slow corner, with 0.51 ns more hold on ``m_ready``. Note that the name
+``recife_sme_func.sdc`` stands for the 150 MHz grade from release 1.3 on, so a 135 MHz chip that
+timed with release 1.2's view must take ``recife_sme_func_135.sdc`` instead.
 
 Outline and pins
 ----------------
@@ -107,11 +163,11 @@ Outline and pins
      - 1,736.64 × 1,232.28 µm (1.409:1), 10.08 µm in from the west and east edges, 11.34 µm in
        from the south and north edges
    * - cells
-     - 59,836 standard cells with 830,689 µm² of cell area (goal 870,000 µm²), six SRAM macros,
-       and 88,254 fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells), counted in
-       the release run's final database
+     - 60,077 standard cells with 835,457 µm² of cell area (goal 870,000 µm²), six SRAM macros,
+       and 88,393 fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells), counted in
+       the release 1.3.1 run's final database
 
-The pin positions below are those of the release run's abstract, which ``make pin-table-check``
+The pin positions below are those of the release 1.3.1 run's abstract, which ``make pin-table-check``
 found equal to release 1.2's. Every signal pin sits on the die edge. The south edge has none.
 
 .. list-table::
@@ -146,8 +202,8 @@ x = 736.675 µm to x = 1,041.335 µm reach a little further, from y = 10.71 µm 
 straps alternate, so each net has a strap every 50.11 µm and the two nets are 25.055 µm apart. The
 first ``VDD`` strap is centred at x = 12.08 µm and the first ``VSS`` strap at x = 37.135 µm. The SRAM
 array supply (``VDDARRAY!``) is joined to ``VDD`` inside the block. The block draws nothing on
-TopMetal2. ``make pin-table-check`` compares these pins too, and in the release run found them
-equal to release 1.2's.
+TopMetal2. ``make pin-table-check`` compares these pins too, and in the release 1.3.1 run found
+them equal to release 1.2's.
 
 Your TopMetal2 straps must run east to west across the block and drop TopVia2 arrays onto every
 TopMetal1 pin they cross. The block's IR-drop figure assumes one strap for each net every 100.8 µm,
@@ -179,20 +235,20 @@ differs between the grades on the same layout.
      - 135 MHz grade
      - Measured by
    * - static IR drop, ``VDD``
-     - 0.036% (0.427 mV), *estimate*
-     - 0.032% (0.384 mV), *estimate*
+     - 0.035% (0.421 mV), *estimate*
+     - 0.032% (0.379 mV), *estimate*
      - sign-off ``ir``
    * - static IR drop, ``VSS``
-     - 0.058% (0.691 mV), *estimate*
-     - 0.052% (0.622 mV), *estimate*
+     - 0.038% (0.453 mV), *estimate*
+     - 0.034% (0.407 mV), *estimate*
      - sign-off ``ir``
    * - block power over the workload run
-     - 55.77 mW (goal 65.5 mW), *estimate*
-     - 50.23 mW (goal 59.0 mW), *estimate*
+     - 56.04 mW (goal 65.5 mW), *estimate*
+     - 50.47 mW (goal 59.0 mW), *estimate*
      - sign-off ``power``
 
-``make idle-power`` ran on the final netlist of the release run with sign-off's typical parasitics
-and the workload at 6.667 ns.
+``make idle-power`` ran on the final netlist of the release 1.3.1 run with sign-off's typical
+parasitics and the workload at 6.667 ns.
 
 .. list-table::
    :header-rows: 1
@@ -200,13 +256,13 @@ and the workload at 6.667 ns.
    * - Figure, workload at 6.667 ns
      - Value
    * - standard-cell power at full load
-     - 77.48 mW, *estimate*
+     - 77.86 mW, *estimate*
    * - standard-cell power when idle
-     - 8.84 mW, 11.4% of full load (at most 15%), *estimate*
+     - 8.93 mW, 11.5% of full load (at most 15%), *estimate*
    * - block power at full load, SRAMs included
-     - 108.51 mW, of which 31.03 mW in the SRAMs, *estimate*
+     - 108.90 mW, of which 31.03 mW in the SRAMs, *estimate*
 
-The grid current density is 26.5% of the Metal1 limit at worst (``make current-density``, typical-corner
+The grid current density is 17.7% of the Metal1 limit at worst (``make current-density``, typical-corner
 currents, *estimate*), and nothing is drawn on TopMetal2 (``make tm2-spacing``).
 
 Clocks
@@ -245,15 +301,15 @@ Each clock has a buffered tree inside the block, and each clock pin drives only 
 clock gates and the root of the free-running registers are placed near the centre of the registers
 that they reach. Below them the tree has 16x roots, 8x levels every 200 µm and 4x leaves on up to
 eight sinks, with no dummy loads or delay chains. The four branches are balanced once the tree is
-built and again after routing, on the extracted parasitics. In the release run their mean arrivals
-lie 0.058 ns apart at the slow corner and 0.029 ns apart at the fast one, against the plan's
+built and again after routing, on the extracted parasitics. In the release 1.3.1 run their mean
+arrivals lie 0.047 ns apart at the slow corner and 0.044 ns apart at the fast one, against the plan's
 0.08 ns and the post-route stage's aim of 0.06 ns (``make clock-lead``). The floorplan document
 gives the tree in full (Recife-SME floorplan, Clock tree).
 
 The SRAM clock pins are moved up the tree on purpose, so that each macro is clocked at least 0.6 ns
 before its read registers at the slow corner and 0.2 ns at the fast one, and they set the smallest
-insertion delay of ``clk``. In the release run the leads are 0.629 to 0.826 ns at the slow corner
-and 0.255 to 0.323 ns at the fast one (``make clock-lead``).
+insertion delay of ``clk``. In the release 1.3.1 run the leads are 0.666 to 0.795 ns at the slow
+corner and 0.266 to 0.324 ns at the fast one (``make clock-lead``).
 
 The port budgets count from the mean clock arrival at the block's registers. The table gives the
 insertion delay that the timing model carries (its clock tree path arcs, rising edge) and the spread
@@ -263,8 +319,8 @@ at the clock pin. None of them has OCV derate. The last column is sign-off's ske
 registers against that mean in the functional mode, which may be at most 0.5 ns for ``clk`` and
 0.6 ns for ``apb_pclk``. The mean arrival and the skew are the same at both grades, since the clock
 period does not enter them. The insertion delay, the spread at the port endpoints and the pin
-capacitance are those of the release run's timing models as ``make views-check`` read them, and the
-mean arrival and the skew are sign-off's in the release run.
+capacitance are those of the release 1.3.1 run's timing models as ``make views-check`` read them,
+and the mean arrival and the skew are sign-off's in that run.
 
 .. list-table::
    :header-rows: 1
@@ -278,66 +334,72 @@ mean arrival and the skew are sign-off's in the release run.
      - Port skew (ns)
    * - ``clk``
      - slow
-     - 1.136 to 2.460
-     - 2.126 to 2.388
-     - 2.221
-     - 0.0108
-     - 0.205
+     - 1.149 to 2.497
+     - 2.033 to 2.265
+     - 2.106
+     - 0.0105
+     - 0.197
    * - ``clk``
      - typical
-     - 0.720 to 1.542
-     - 1.330 to 1.485
-     - 1.383
-     - 0.0111
-     - 0.125
+     - 0.731 to 1.561
+     - 1.261 to 1.408
+     - 1.313
+     - 0.0108
+     - 0.117
    * - ``clk``
      - fast
-     - 0.486 to 1.024
-     - 0.892 to 0.975
-     - 0.922
-     - 0.0114
-     - 0.066
+     - 0.494 to 1.034
+     - 0.846 to 0.924
+     - 0.877
+     - 0.0112
+     - 0.060
    * - ``apb_pclk``
      - slow
-     - 0.985 to 1.094
-     - 0.320 to 1.068
-     - 1.091
-     - 0.0108
-     - 0.016
+     - 0.896 to 1.090
+     - 0.326 to 1.090
+     - 1.102
+     - 0.0112
+     - 0.028
    * - ``apb_pclk``
      - typical
-     - 0.627 to 0.694
-     - 0.205 to 0.676
-     - 0.691
-     - 0.0110
-     - 0.008
+     - 0.570 to 0.689
+     - 0.207 to 0.689
+     - 0.696
+     - 0.0114
+     - 0.015
    * - ``apb_pclk``
      - fast
-     - 0.436 to 0.473
-     - 0.143 to 0.460
-     - 0.471
-     - 0.0114
-     - 0.006
+     - 0.390 to 0.468
+     - 0.144 to 0.467
+     - 0.473
+     - 0.0117
+     - 0.007
 
 The earliest ``apb_pclk`` port endpoint is the APB clock gate, whose enable is ``apb_psel``. It sits
 near the root of the tree, ahead of the APB registers. Over all of its registers, ``clk`` spreads by
-0.548 ns at the slow corner (sign-off).
+0.677 ns at the slow corner (sign-off).
 
 Balance your tree to the block's clock pins with this insertion delay, so that the port budgets
 below hold at your registers too. ``clk`` enters at the north edge at the die's centre line.
-Because the tree is new, a chip tree balanced to release 1.2's model must be balanced again to
-release 1.3's. At the slow corner the model's largest insertion delay of ``clk`` moved from
-release 1.2's 2.351 ns to 2.460 ns, and the mean arrival at its registers from 2.111 ns to
-2.221 ns, both about 0.11 ns later.
+Because the tree is new, a chip tree balanced to release 1.3's model must be balanced again to
+release 1.3.1's. At the slow corner the model's largest insertion delay of ``clk`` moved from
+release 1.3's 2.460 ns to 2.497 ns, 0.037 ns later, and the mean arrival at its registers from
+2.221 ns to 2.106 ns, 0.115 ns earlier.
 
 The constraints limit the transition on clock paths to 0.20 ns. ``make clock-slew`` read it at every
-pin of both trees (7,318 pins) in both modes at the three corners of the release run, and every pin
-is within the limit. The worst is 177.2 ps at the slow corner, at the input of
-``clkbuf_5_8_0_fft_clk_regs`` in the FFT branch. The table gives the worst pin of each kind, which is
-the same in the functional and shift modes. With the ``sg13g2_buf_4`` drive that the constraints
-assume, each clock pin sees up to 36.0 ps at the slow corner.
+pin of both trees (7,310 pins) in both modes at the three corners of the release 1.3.1 run, and the
+run misses the limit on one net, ``clknet_6_22_0_fft_clk_regs``, a level-6 trunk net of the FFT
+register tree. At the slow corner five pins of that net are over: the inputs of
+``clkbuf_leaf_18_fft_clk_regs`` (324.3 ps), ``clkpin_eco22016`` (304.1 ps),
+``clkbuf_leaf_33_fft_clk_regs`` (264.3 ps) and ``clkpin_eco22017`` (264.0 ps), and the output of the
+net's driver ``clkbuf_6_22_0_fft_clk_regs`` (263.7 ps). At the typical corner two are over,
+``clkbuf_leaf_18_fft_clk_regs`` at 223.4 ps and ``clkpin_eco22016`` at 200.7 ps, and at the fast
+corner none. The miss is the same in the functional and shift modes and stands open in the
+project's list of pending items. The register clock pins read 148.9 ps at most at the slow corner. The
+table gives the worst pin of each kind, which is the same in both modes. With the ``sg13g2_buf_4`` drive that the constraints
+assume, each clock pin sees up to 36.3 ps at the slow corner.
 
-.. list-table:: Worst clock-path transition, ``make clock-slew``, release run (ps)
+.. list-table:: Worst clock-path transition, ``make clock-slew``, release 1.3.1 run (ps)
    :header-rows: 1
 
    * - Pin
@@ -345,45 +407,49 @@ assume, each clock pin sees up to 36.0 ps at the slow corner.
      - Typical
      - Fast
    * - clock port
-     - 36.0
-     - 22.5
-     - 15.0
+     - 36.3
+     - 22.7
+     - 15.1
    * - tree buffer input
-     - 177.2
-     - 116.5
-     - 81.2
+     - 324.3
+     - 223.4
+     - 165.2
    * - tree buffer output
-     - 165.4
-     - 100.3
-     - 59.9
+     - 263.7
+     - 146.0
+     - 74.0
    * - clock gate input
-     - 82.6
-     - 58.2
-     - 44.0
+     - 97.8
+     - 71.4
+     - 55.7
    * - clock gate output
-     - 77.2
-     - 51.1
-     - 34.8
+     - 75.2
+     - 50.2
+     - 34.3
    * - SRAM clock pin
-     - 85.0
-     - 53.6
-     - 35.9
+     - 86.9
+     - 55.9
+     - 38.0
    * - register clock pin
-     - 113.0
-     - 81.3
-     - 65.8
+     - 148.9
+     - 90.2
+     - 55.8
    * - antenna diode
-     - 93.3
-     - 61.1
-     - 42.4
+     - 324.2
+     - 223.3
+     - 165.0
 
 The post-route stage sizes the root load of each ``clk`` branch as a 4x, 8x or 16x buffer and
 takes no size that drives the root net's pins over 0.18 ns at the slow corner (Recife-SME
-floorplan, Routing layers). In the release run the FFT branch has a 4x root load and the pins of
-its root net read 144.3 ps at most, and the spectrum branch has an 8x one at 122.2 ps. The SRAM
-clock pins, at 85.0 ps, stay well within the 0.2 ns at which the SRAM read budget takes the macros'
-clock-to-output. Sign-off's own slew check, at the typical corner alone, read 81.27 ps against
-150 ps on the clock pins of the registers.
+floorplan, Routing layers). In the release 1.3.1 run the FFT branch has a 4x root load, whose root
+net's pins the stage measured at 0.154 ns, and the spectrum and front branches each have an 8x one
+followed by one more 4x buffer. The stage also gives each register clock pin over 0.18 ns at the
+slow corner a 4x buffer of its own beside the register. In this run those were the clock pins of
+``u_fft.memory_enable`` and ``u_fft.stage1.out_im[9]``, at 0.246 and 0.227 ns in the stage's first
+extraction, and their two buffers (``clkpin_eco22016`` and ``clkpin_eco22017``) hang on the net that
+misses the limit above. The SRAM clock pins, at 86.9 ps, stay well within the 0.2 ns at which the
+SRAM read budget takes the macros' clock-to-output. Sign-off's own slew check, at the typical corner
+alone, reads the clock pins of the registers and passes at 90.2 ps against 150 ps.
 
 Latency
 -------
@@ -392,7 +458,7 @@ The datapath is release 1.2's, so the latency in cycles of ``clk`` is unchanged 
 the grade's period. It is counted from the handshake of a gate's last sample to the handshake of the
 gate's moment word, with ``m_ready`` held high from the gate's first sample until its word leaves. After
 a stall that fills the pipeline, the worst latency seen is 553 cycles. The testbench runs ``clk`` at
-6.667 ns in both grades' sign-off, and the cycle counts below are its figures in the release run. A gate
+6.667 ns in both grades' sign-off, and the cycle counts below are its figures in the release 1.3.1 run. A gate
 leaves every 256 cycles.
 
 .. list-table::
@@ -454,8 +520,8 @@ the 135 MHz grade.
      - 9.0 (10.0 in shift)
 
 At 150 MHz the worst setup path of the block is a port path. It runs from ``m_ready`` to the output
-register ``m_data[38]`` and keeps +0.125 ns at the slow corner with the full 3.3 ns input budget
-(sign-off, release run), and +0.865 ns at 135 MHz. Keep ``m_ready`` within its budget, since the
+register ``m_data[26]`` and keeps +0.141 ns at the slow corner with the full 3.3 ns input budget
+(sign-off, release 1.3.1 run), and +0.881 ns at 135 MHz. Keep ``m_ready`` within its budget, since the
 block has little to give on that path at 150 MHz.
 
 .. list-table:: Worst slack of the block, over the three corners (ns)
@@ -465,20 +531,21 @@ block has little to give on that path at 150 MHz.
      - Setup
      - Hold
    * - functional, 150 MHz
-     - +0.125
-     - +0.053
+     - +0.141
+     - +0.023
    * - functional, 135 MHz
-     - +0.865
-     - +0.053
+     - +0.881
+     - +0.023
    * - shift
-     - +2.782
-     - +0.053
+     - +2.534
+     - +0.023
 
-Each grade's figures come from its own sign-off configuration in the release run. The worst hold
-path is the same in every mode, from ``apb_pwdata[5]`` at the fast corner.
+Each grade's figures come from its own sign-off configuration in the release 1.3.1 run. The worst
+hold path is the same in every mode, inside the block from ``u_sample_in.smp_data[6]`` to the scan
+data input of ``u_whitener.issue_sample[4]`` at the fast corner.
 
 The timing model states the same ports against the block's clock pins. Its largest figures by
-interface are below (ns), as ``make views-check`` read them from the release run's models. A setup
+interface are below (ns), as ``make views-check`` read them from the release 1.3.1 run's models. A setup
 or hold figure is the margin that the data needs at the port before or after the clock edge at the
 clock pin, and a negative setup figure means that the data may arrive after that edge. Clock to
 output is taken at the 20 fF load.
@@ -493,39 +560,39 @@ output is taken at the 20 fF load.
      - Clock to output, slow
      - Clock to output, fast
    * - sample stream
-     - -0.513
-     - 1.231
-     - 0.509
-     - 3.761
-     - 1.480
+     - 0.132
+     - 1.099
+     - 0.498
+     - 3.447
+     - 1.355
    * - moment stream
-     - 0.427
-     - 1.572
-     - 0.653
-     - 4.141
-     - 1.611
+     - 0.529
+     - 1.320
+     - 0.555
+     - 3.286
+     - 1.296
    * - APB
-     - 0.480
-     - 0.764
-     - 0.327
-     - 2.068
-     - 0.827
+     - 0.289
+     - 0.766
+     - 0.330
+     - 2.129
+     - 0.853
    * - scan
-     - -0.540
-     - 1.384
-     - 0.626
-     - 3.864
-     - 1.505
+     - -0.491
+     - 1.194
+     - 0.568
+     - 3.791
+     - 1.481
 
-The largest clock to output of the moment stream is that of ``m_valid``, about 1.2 ns later than
-the latest ``m_data`` bit (2.982 ns at the slow corner).
+The largest clock to output of the moment stream is that of ``m_valid``, about 0.38 ns later than
+the latest ``m_data`` bit (``m_data[57]``, 2.909 ns at the slow corner).
 
-Timed with the SDC, netlist and SPEF views, the block reads sign-off's worst setup slack of the table
-above in every mode. The views read +0.052 ns of hold slack in every mode, 1.4 ps less than
-sign-off's +0.053 ns, and the project's SDC read with the same three corners gives the same
-+0.052 ns. The path starts at ``apb_pwdata[5]``, a port, so its budget counts from a reference
-register, which a three-corner session fixes for all corners and sign-off picks at each corner
-(Hand-off views).
+Timed with the SDC, netlist and SPEF views, the block reads 3.4 ps more setup slack than sign-off
+in every mode (+0.144 ns at 150 MHz, +0.884 ns at 135 MHz and +2.537 ns in shift), and the project's
+SDC read with the same three corners gives the same figures. Both read sign-off's +0.023 ns of hold
+slack in every mode. The worst setup path starts at a port (``m_ready``, or ``scan_en`` in shift), so
+its budget counts from a reference register, which a three-corner session fixes for all corners and
+sign-off picks at each corner (Hand-off views).
 
 Resets
 ------
@@ -562,7 +629,7 @@ Identification
      - the RTL
    * - 0x050
      - ``REVISION``
-     - ``RELEASE`` [7:0] = 0x13 in release 1.3, other bits 0
+     - ``RELEASE`` [7:0] = 0x13 in releases 1.3 and 1.3.1, other bits 0
      - one tie cell pair a bit, in metal
 
 ``ID`` names the block and stays 0x534D4501 in every release, so it cannot tell releases apart.
@@ -574,7 +641,7 @@ Each bit of ``RELEASE`` reads one of two tie cells placed side by side, an ``sg1
 ``sg13g2_tielo``. A later metal-only release moves the bit's connection to the other cell of its pair,
 so ``REVISION`` always names the metal set of the block that you hold. ``REVISION`` adds no
 flip-flop, since the field feeds the read multiplexer of ``apb_prdata``, which is registered as
-before. In the release run, sign-off's equivalence checks proved the outputs and register next
+before. In the release 1.3.1 run, sign-off's equivalence checks proved the outputs and register next
 states of the final netlist equal to those of the RTL, which wires ``RELEASE`` to 0x13. On the final
 layout ``make spare-check`` found the eight pairs fixed and dont_touch, each in one row with its
 cells at most four sites apart, and exactly one cell of each pair wired to its load, which reads
@@ -622,7 +689,7 @@ To shift, hold ``scan_mode`` high for the whole test, raise ``scan_en``, and run
 25 MHz. ``scan_en`` selects shift and opens every clock gate, and ``scan_mode`` bypasses the reset
 synchronizers, so both resets then reach every flip-flop directly and must be held inactive while you
 shift and capture. In functional operation tie ``scan_mode`` and ``scan_en`` low. In the release
-run, ``make scan-shift`` shifted 128 bits through each chain of the routed netlist without a
+1.3.1 run, ``make scan-shift`` shifted 128 bits through each chain of the routed netlist without a
 mismatch, and the chain lengths above are its own.
 
 Spare cells
@@ -669,11 +736,13 @@ The 63 groups hold 630 spare cells and 189 tie cells. Every input is tied low by
 own group and every output is left open, so a spare cell draws only leakage. A spare flip-flop's
 clock, data and reset pins are tied low, so it is held in reset and is no sink of the clock tree.
 The cells are fixed and marked dont_touch, and scan stitching, timing repair and power recovery leave
-them alone. In the release run the flow placed the 63 groups before global placement, 16 of them
-moved 50 to 63 µm off their grid points by the macros. ``make spare-check`` then passed on the final
-layout. It found all 63 groups with the mix above, 630 spare cells and 189 tie cells (1.05% of the
-59,811 placed standard cells that it counts), every cell fixed and dont_touch, every input on its
-group's tie cell, every output open, and no spare flip-flop on a scan chain. The point of the rows
+them alone. The flow places the 63 groups before global placement. In release 1.3, 16 of them stood
+50 to 63 µm off their grid points because of the macros, and the release 1.3.1 run did not report
+that figure again. In the release 1.3.1 run ``make spare-check`` was run by hand on the final layout
+after ``make own-checks`` had stopped, and passed. It found all 63 groups with the mix above, 630
+spare cells and 189 tie cells (1.05% of the 60,035 placed standard cells that it counts), every
+cell fixed and dont_touch, every input on its group's tie cell, every output open, and no spare
+flip-flop on a scan chain. The point of the rows
 farthest from a group centre lies 130.9 µm from it, against the 150 µm limit.
 
 A metal-only change works on the routed database and changes only the wiring. It takes the spare
@@ -696,13 +765,13 @@ The macros' BIST ports are tied inactive inside the block: ``A_BIST_EN``, ``B_BI
 clocks, enables, addresses, data and masks are all 0. The bit masks ``A_BM`` and ``B_BM`` are all 1,
 and ``A_DLY`` and ``B_DLY`` are 1, as the macro's datasheet asks. None of these pins reaches a block
 port, so the chip cannot run the macros' BIST, and the SRAM arrays are tested only through the
-functional ports. In the release run, sign-off's equivalence check proved all 1,540 macro inputs
+functional ports. In the release 1.3.1 run, sign-off's equivalence check proved all 1,540 macro inputs
 equal to the synthesized netlist.
 
 Halos and keep-outs
 -------------------
 
-The abstract of the release run obstructs Metal1 to TopMetal1 over the whole outline above
+The abstract of the release 1.3.1 run obstructs Metal1 to TopMetal1 over the whole outline above
 y = 10.71 µm, 99.1% of it. The strip below holds no shape of the block, but keep your own wiring
 below TopMetal2 out of it too, because the block's outline is its own. Keep your cells out of the
 outline. Leave room outside the west, east and north edges for the wires into 37, 66 and 103 pins at
@@ -715,7 +784,7 @@ the two south strips carry soft blockages. The corner-turn banks face each other
 18 rows (68.04 µm). The channel lies inside the block and does not change the outline, the pins or
 the abstract.
 
-The abstract carries no antenna figures. In the release run, sign-off found no net inside the
+The abstract carries no antenna figures. In the release 1.3.1 run, sign-off found no net inside the
 block that breaks an antenna rule. Put an antenna diode (``sg13g2_antennanp``) beside every gate that
 a block output drives and at each block input that a long net reaches, and check antennas on the
 chip's GDS, where the block's own wires are visible.
@@ -728,8 +797,8 @@ Hand-off views
 ``make views-check`` checks them. Both run in the 150 MHz line of ``make signoff``, after the
 project's own checks. Release 1.2's views come from the ECO's database at commit 00cd8a8, where
 ``make window-views`` writes them into ``build/views_window/``. The views are built, never committed.
-The views of release 1.3 in these notes are those of the release run. The standard cells are timed
-with the run-time platform's Liberty, which is the one the flow and sign-off use.
+The views of release 1.3.1 in these notes are those of the release 1.3.1 run. The standard cells are
+timed with the run-time platform's Liberty, which is the one the flow and sign-off use.
 
 .. list-table::
    :header-rows: 1
@@ -793,9 +862,9 @@ nearest the mean clock arrival and counts every port budget from that register's
 session that read the project's SDC with the tree built and with all three corners loaded. Each
 budget therefore counts from one register for all corners, the one nearest the mean at all three at
 once, while sign-off picks a register at each corner, so port paths timed with the views can read a
-few picoseconds apart from sign-off's. In the release run's views ``clk`` counts from
-``u_moment.first_sum[11]`` and ``apb_pclk`` from ``u_apb_regs.noise[17]``, whose clock pins lie within
-1 ps and 2 ps of the mean arrival at every corner. The SDC views name the block's own pins, so
+few picoseconds apart from sign-off's. In the release 1.3.1 run's views ``clk`` counts from
+``u_window.in_phase.windowed[7]`` and ``apb_pclk`` from ``u_apb_regs.noise[12]``, whose clock pins
+lie within 3 ps of the mean arrival at every corner. The SDC views name the block's own pins, so
 use them with the netlist and SPEF views, for example to time the block flat inside the chip. The
 reason for each exception is given in the project's SDC file that each view names in its header.
 
@@ -823,8 +892,8 @@ time.
   20 ps and capacitance within 3%. The two are computed the same way, so only the Liberty file's
   five digits and the linear interpolation of the output tables part them. 20 ps is well below the
   difference between corners, and it fails a fast model written with the SPEF read before the SDC,
-  whose clock-to-output delays count the 20 fF output load twice. On the release run's views the
-  largest difference was 2.0 ps at the slow corner, 1.8 ps at typical and 1.7 ps at fast, over 200
+  whose clock-to-output delays count the 20 fF output load twice. On the release 1.3.1 run's views the
+  largest difference was 1.9 ps at the slow corner, 2.0 ps at typical and 1.9 ps at fast, over 200
   ports at each corner.
 * SDC: each of the three views holds no helper call, names every signal port in a clock, delay,
   bound or case analysis, defines the mode's clocks (``clk`` at 6.667 ns in ``func``, 7.407 ns in
@@ -834,18 +903,18 @@ time.
 ``make pin-table-check`` compares the LEF view with a table of release 1.2's abstract
 (``tests/cases/pins_release_1_2.csv``, written by ``make pin-table``), shape for shape: the outline,
 every pin's name, direction, use and layer, and every rectangle of every pin, supply pins included,
-in order along each edge. It exits nonzero on any difference. In the release run it found the
-outline (1,756.80 × 1,254.96 µm), the 208 pins and their 276 shapes equal to the table.
+in order along each edge. It exits nonzero on any difference. In the release 1.3.1 run it found
+the outline (1,756.80 × 1,254.96 µm), the 208 pins and their 276 shapes equal to the table.
 
 ``make views-check-faults`` damages a copy of the views eight ways (a narrower LEF outline, a LEF pin
 removed, a LEF pin on another layer, a setup figure 0.5 ns off in the slow model, the GDS without
 fill, a netlist without one cell, the fast SPEF missing, and the project's SDC in place of the func
 view) and fails unless the check fails on each, on the item it aims at. The cases are written by
 ``tests/cases/views_fault.py``. It is not part of ``make signoff``. ``make faults`` runs it with the
-project's other fault cases, and on the release run's build it caught all eight damaged copies of
-the release run's views.
+project's other fault cases. It was not run on the release 1.3.1 run's views. On release 1.3's views
+it caught all eight damaged copies.
 
 The check does not run DRC or LVS on the GDS and does not compare the netlist with it. ``make views``
 copies the GDS on which both grades' sign-off ran DRC and LVS, which has the same SHA-256 in both
-reports of the release run and in the views. The check does not time the model inside a chip
+reports of the release 1.3.1 run and in the views. The check does not time the model inside a chip
 netlist. The models of the shift mode and a power model are not written.
