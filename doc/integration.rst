@@ -386,18 +386,18 @@ release 1.3.1's. At the slow corner the model's largest insertion delay of ``clk
 release 1.3's 2.460 ns to 2.497 ns, 0.037 ns later, and the mean arrival at its registers from
 2.221 ns to 2.106 ns, 0.115 ns earlier.
 
-The constraints limit the transition on clock paths to 0.20 ns. ``make clock-slew`` read it at every
-pin of both trees (7,310 pins) in both modes at the three corners of the release 1.3.1 run, and the
-run misses the limit on one net, ``clknet_6_22_0_fft_clk_regs``, a level-6 trunk net of the FFT
-register tree. At the slow corner five pins of that net are over: the inputs of
-``clkbuf_leaf_18_fft_clk_regs`` (324.3 ps), ``clkpin_eco22016`` (304.1 ps),
-``clkbuf_leaf_33_fft_clk_regs`` (264.3 ps) and ``clkpin_eco22017`` (264.0 ps), and the output of the
-net's driver ``clkbuf_6_22_0_fft_clk_regs`` (263.7 ps). At the typical corner two are over,
-``clkbuf_leaf_18_fft_clk_regs`` at 223.4 ps and ``clkpin_eco22016`` at 200.7 ps, and at the fast
-corner none. The miss is the same in the functional and shift modes and stands open in the
-project's list of pending items. The register clock pins read 148.9 ps at most at the slow corner. The
-table gives the worst pin of each kind, which is the same in both modes. With the ``sg13g2_buf_4`` drive that the constraints
-assume, each clock pin sees up to 36.3 ps at the slow corner.
+The constraints limit the transition on clock paths to 0.20 ns. ``make clock-slew`` read it at every pin
+of both trees (7,310 pins) in both modes at the three corners of the release 1.3.1 run, and the run
+misses the limit on one net, ``clknet_6_22_0_fft_clk_regs``, a level-6 trunk net of the FFT register
+tree. At the slow corner five pins of that net are over: the inputs of ``clkbuf_leaf_18_fft_clk_regs``
+(324.3 ps), ``clkpin_eco22016`` (304.1 ps), ``clkbuf_leaf_33_fft_clk_regs`` (264.3 ps) and
+``clkpin_eco22017`` (264.0 ps), and the output of the net's driver ``clkbuf_6_22_0_fft_clk_regs`` (263.7
+ps). At the typical corner two are over, ``clkbuf_leaf_18_fft_clk_regs`` at 223.4 ps and
+``clkpin_eco22016`` at 200.7 ps, and at the fast corner none. The miss is the same in the functional and
+shift modes and stands open in the project's list of pending items. The register clock pins read 148.9
+ps at most at the slow corner. The table gives the worst pin of each kind, which is the same in both
+modes. With the ``sg13g2_buf_4`` drive that the constraints assume, each clock pin sees up to 36.3 ps at
+the slow corner.
 
 .. list-table:: Worst clock-path transition, ``make clock-slew``, release 1.3.1 run (ps)
    :header-rows: 1
@@ -458,8 +458,8 @@ The datapath is release 1.2's, so the latency in cycles of ``clk`` is unchanged 
 the grade's period. It is counted from the handshake of a gate's last sample to the handshake of the
 gate's moment word, with ``m_ready`` held high from the gate's first sample until its word leaves. After
 a stall that fills the pipeline, the worst latency seen is 553 cycles. The testbench runs ``clk`` at
-6.667 ns in both grades' sign-off, and the cycle counts below are its figures in the release 1.3.1 run. A gate
-leaves every 256 cycles.
+6.667 ns in both grades' sign-off, and the cycle counts below are its figures in the release 1.3.1 run.
+A gate leaves every 256 cycles.
 
 .. list-table::
    :header-rows: 1
