@@ -407,11 +407,14 @@ against 0.693 ns at the tree stage. When a lead is under 0.62 ns, the stage trie
 most lead; there, an 8x buffer at the pin and a 16x repeater gave 0.667 ns once routed again.
 
 A register can also hang on a long trunk net of the tree, far from the trunk's driver, where its clock
-pin can pass sign-off's 150 ps limit at the typical corner. The stage gives each register clock pin over
-0.18 ns at the slow corner a 4x buffer of its own beside the register, and a round that leaves one
-counts as not clean. In the release 1.3.1 run two FFT registers on a level-6 net of the FFT tree read
-0.246 and 0.227 ns in the stage's first extraction and none was over in its second (run record "Sample
-port repair").
+pin can pass sign-off's 150 ps limit at the typical corner. The stage moves each register clock pin
+over 0.18 ns at the slow corner to the nearest leaf net of its own branch that drives fewer than eight
+pins, and sizes up by one step, to 16x at most, each tree buffer whose pins pass 0.18 ns. A round that
+leaves either counts as not clean. In the release 1.3.1 run two FFT registers on a level-6 net of the
+FFT tree read 0.246 and 0.227 ns in the stage's first extraction. They moved to leaf nets 177 and
+167 µm away, the trunk's driver became 16x, and none was over in the second extraction (run record
+"Sample port repair"). A 4x buffer beside each register, tried first, left the trunk as long as
+before, and its far pins then read up to 324 ps at the slow corner.
 
 Spare cells
 -----------

@@ -14,29 +14,28 @@ layout carries 63 groups of spare cells and a ``REVISION`` register whose value 
 a later change can be made in the metal layers alone. It is closed at 150 MHz (6.667 ns), and the same
 layout is also signed off at 135 MHz (7.407 ns), so one block serves a chip of either grade. You choose
 the grade by the clock that you drive and the constraints view that you time with (Clocks). At commit
-935caa7, ``make signoff`` builds the layout and then runs the sign-off of both grades side by side.
+3970e12, ``make signoff`` builds the layout and then runs the sign-off of both grades side by side.
 Release 1.3 is built from commit db813b3 and release 1.2 from commit 00cd8a8, each with ``make
 signoff``.
 
 Every figure of release 1.3.1 below comes from the release 1.3.1 run (run record "Sample port
-repair"). It was one ``make signoff SIGNOFF_RECORD=--record`` in the working tree at commit 634bbd5,
-which built the layout from the repaired RTL. The post-route stage and both sign-off lines then ran
-again at commit 935caa7 on the same flow databases (``make eco``, then
-``make signoff-lines SIGNOFF_RECORD=--record``), and that pass gave the final database, its sign-off
-and its views. Both grades gave SIGNOFF PASS, with 29 checks passed in each, none failed, and frozen,
-rebuilt, levels, faults and record not applicable. The 135 MHz line then passed the four-state reset
-check (``make xcheck``) and the whitener regression. The 150 MHz line passed ``make scan-shift`` and
-``make idle-power`` at 6.667 ns, but ``make clock-slew`` failed on one net of the FFT clock tree
-(Clocks). ``make own-checks`` stopped there, and the line ended with ``signoff: failed: own-checks``.
-The line went on to pass ``make clock-lead`` and ``make stage-margins``, and ``make rc-correlation``
-reported the layer RC correlation as open. There the global-route estimate of the worst setup slack
-lies 212 ps from sign-off's extraction of the routed database before post-route repair, against a
-limit of 150 ps, while the wire capacitance agrees within 0.13%. The line wrote the hand-off views,
-``make views-check`` passed 55 of 55 checks, and ``make pin-table-check`` passed. The three checks
-that ``make own-checks`` did not reach, ``make tm2-spacing``, ``make current-density`` and
-``make spare-check``, were then run by hand on the same database and passed. The clock transition
-miss and the RC correlation stand open in the project's list of pending items, so release 1.3.1
-passes sign-off at both grades but fails one of the project's checks and leaves another open.
+repair"). ``make signoff SIGNOFF_RECORD=--record`` in the working tree at commit 634bbd5 built the
+flow databases from the repaired RTL. The post-route stage and both sign-off lines then ran at commit
+3970e12 on the same flow databases (``make eco ECO_VARIANT=final2``, with its result folders renamed
+to ``final``, then ``make signoff-lines SIGNOFF_RECORD=--record``), and that pass gave the final
+database, its sign-off and its views. Both grades gave SIGNOFF PASS, with 29 checks passed in each,
+none failed, and frozen, rebuilt, levels, faults and record not applicable. The 135 MHz line then
+passed the four-state reset check (``make xcheck``) and the whitener regression. The 150 MHz line
+passed every check of ``make own-checks``: scan shift and idle power at 6.667 ns, the clock transition
+(Clocks), TopMetal2 spacing, current density and the spare cells. The line went on to pass ``make
+clock-lead`` and ``make stage-margins``, and ``make rc-correlation`` reported the layer RC correlation
+as open. There the global-route estimate of the worst setup slack lies 212 ps from sign-off's
+extraction of the routed database before post-route repair, against a limit of 150 ps, while the wire
+capacitance agrees within 0.13%. The line wrote the hand-off views, ``make views-check`` passed 55 of
+55 checks, and ``make pin-table-check`` passed. Each line ended with ``signoff: every step passed``,
+and so did the whole command, with exit status 0. The RC correlation stands open in the project's list
+of pending items, which is why ``make rc-correlation`` does not fail the line. Release 1.3.1 therefore
+passes sign-off at both grades and every check of the project except that one.
 
 Figures of releases 1.2 and 1.3 are given only beside those of release 1.3.1, for comparison, and
 are labelled as theirs. Where the release 1.3.1 run did not measure a figure, these notes say so.
@@ -69,7 +68,7 @@ release 1.3's, and the new layout moves the clock insertion delays and the port 
        cells
    * - standard cells
      - 59,836, spare cells included
-     - 60,077, spare cells included
+     - 60,071, spare cells included
    * - scan chains 0 to 7
      - 669, 669, 669, 672, 671, 669, 670 and 282 flip-flops
      - the same lengths, stitched again on the new placement
@@ -78,20 +77,20 @@ release 1.3's, and the new layout moves the clock insertion delays and the port 
      - 2.106 ns
    * - insertion delay of ``clk`` in the timing model, slow corner, at most
      - 2.460 ns
-     - 2.497 ns
+     - 2.324 ns
    * - moment stream in the timing model, slow corner, largest clock to output and largest hold
      - 4.141 ns (``m_valid``) and 1.572 ns (``m_ready``)
-     - 3.286 ns (``m_valid``) and 1.320 ns (``m_ready``)
+     - 3.289 ns (``m_valid``) and 1.320 ns (``m_ready``)
    * - sample stream in the timing model, slow corner, largest setup, hold and clock to output
      - -0.513 ns, 1.231 ns and 3.761 ns
-     - 0.132 ns (``s_valid``), 1.099 ns (``s_last``) and 3.447 ns (``s_ready``)
+     - 0.131 ns (``s_valid``), 1.100 ns (``s_last``) and 3.448 ns (``s_ready``)
 
 ``REVISION`` cannot tell release 1.3.1 from release 1.3 (Recife-SME interface, section Release
 number). The outline, the pins and their order, the supply pins, the port budgets, the modes, the
 corners and the OCV derates are release 1.3's. The clock tree and the placement are new, so a chip
 tree balanced to release 1.3's model must be balanced again to release 1.3.1's, and scan patterns
 must be generated again on the release 1.3.1 netlist. Note that the sample stream's largest setup
-figure is now positive, so ``s_valid`` must reach the block's pin 0.132 ns before the clock edge at
+figure is now positive, so ``s_valid`` must reach the block's pin 0.131 ns before the clock edge at
 the slow corner, where release 1.3 accepted it after the edge.
 
 Changes from release 1.2
@@ -163,8 +162,8 @@ Outline and pins
      - 1,736.64 × 1,232.28 µm (1.409:1), 10.08 µm in from the west and east edges, 11.34 µm in
        from the south and north edges
    * - cells
-     - 60,077 standard cells with 835,457 µm² of cell area (goal 870,000 µm²), six SRAM macros,
-       and 88,393 fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells), counted in
+     - 60,071 standard cells with 835,428 µm² of cell area (goal 870,000 µm²), six SRAM macros,
+       and 88,394 fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells), counted in
        the release 1.3.1 run's final database
 
 The pin positions below are those of the release 1.3.1 run's abstract, which ``make pin-table-check``
@@ -240,11 +239,11 @@ differs between the grades on the same layout.
      - sign-off ``ir``
    * - static IR drop, ``VSS``
      - 0.038% (0.453 mV), *estimate*
-     - 0.034% (0.407 mV), *estimate*
+     - 0.034% (0.408 mV), *estimate*
      - sign-off ``ir``
    * - block power over the workload run
-     - 56.04 mW (goal 65.5 mW), *estimate*
-     - 50.47 mW (goal 59.0 mW), *estimate*
+     - 56.03 mW (goal 65.5 mW), *estimate*
+     - 50.46 mW (goal 59.0 mW), *estimate*
      - sign-off ``power``
 
 ``make idle-power`` ran on the final netlist of the release 1.3.1 run with sign-off's typical
@@ -256,13 +255,13 @@ parasitics and the workload at 6.667 ns.
    * - Figure, workload at 6.667 ns
      - Value
    * - standard-cell power at full load
-     - 77.86 mW, *estimate*
+     - 77.85 mW, *estimate*
    * - standard-cell power when idle
      - 8.93 mW, 11.5% of full load (at most 15%), *estimate*
    * - block power at full load, SRAMs included
-     - 108.90 mW, of which 31.03 mW in the SRAMs, *estimate*
+     - 108.88 mW, of which 31.03 mW in the SRAMs, *estimate*
 
-The grid current density is 17.7% of the Metal1 limit at worst (``make current-density``, typical-corner
+The grid current density is 18.4% of the Metal1 limit at worst (``make current-density``, typical-corner
 currents, *estimate*), and nothing is drawn on TopMetal2 (``make tm2-spacing``).
 
 Clocks
@@ -300,16 +299,17 @@ Each clock has a buffered tree inside the block, and each clock pin drives only 
 ``sg13g2_buf_8`` placed beside the pin, which feeds the root of the tree. For ``clk`` the three unit
 clock gates and the root of the free-running registers are placed near the centre of the registers
 that they reach. Below them the tree has 16x roots, 8x levels every 200 µm and 4x leaves on up to
-eight sinks, with no dummy loads or delay chains. The four branches are balanced once the tree is
-built and again after routing, on the extracted parasitics. In the release 1.3.1 run their mean
-arrivals lie 0.047 ns apart at the slow corner and 0.044 ns apart at the fast one, against the plan's
-0.08 ns and the post-route stage's aim of 0.06 ns (``make clock-lead``). The floorplan document
-gives the tree in full (Recife-SME floorplan, Clock tree).
+eight sinks, with no dummy loads or delay chains. After routing, a slow buffer of the tree can be
+sized up (below). The four branches are balanced once the tree is built and again after routing, on
+the extracted parasitics. In the release 1.3.1 run their mean arrivals lie 0.046 ns apart at the
+slow corner and 0.044 ns apart at the fast one, against the plan's 0.08 ns and the post-route
+stage's aim of 0.06 ns (``make clock-lead``). The floorplan document gives the tree in full
+(Recife-SME floorplan, Clock tree).
 
 The SRAM clock pins are moved up the tree on purpose, so that each macro is clocked at least 0.6 ns
 before its read registers at the slow corner and 0.2 ns at the fast one, and they set the smallest
-insertion delay of ``clk``. In the release 1.3.1 run the leads are 0.666 to 0.795 ns at the slow
-corner and 0.266 to 0.324 ns at the fast one (``make clock-lead``).
+insertion delay of ``clk``. In the release 1.3.1 run the leads are 0.659 to 0.795 ns at the slow
+corner and 0.266 to 0.322 ns at the fast one (``make clock-lead``).
 
 The port budgets count from the mean clock arrival at the block's registers. The table gives the
 insertion delay that the timing model carries (its clock tree path arcs, rising edge) and the spread
@@ -334,25 +334,25 @@ and the mean arrival and the skew are sign-off's in that run.
      - Port skew (ns)
    * - ``clk``
      - slow
-     - 1.149 to 2.497
-     - 2.033 to 2.265
+     - 1.149 to 2.324
+     - 2.033 to 2.284
      - 2.106
      - 0.0105
-     - 0.197
+     - 0.216
    * - ``clk``
      - typical
-     - 0.731 to 1.561
-     - 1.261 to 1.408
+     - 0.731 to 1.455
+     - 1.261 to 1.422
      - 1.313
      - 0.0108
-     - 0.117
+     - 0.130
    * - ``clk``
      - fast
-     - 0.494 to 1.034
-     - 0.846 to 0.924
+     - 0.494 to 0.992
+     - 0.845 to 0.934
      - 0.877
      - 0.0112
-     - 0.060
+     - 0.070
    * - ``apb_pclk``
      - slow
      - 0.896 to 1.090
@@ -377,27 +377,21 @@ and the mean arrival and the skew are sign-off's in that run.
 
 The earliest ``apb_pclk`` port endpoint is the APB clock gate, whose enable is ``apb_psel``. It sits
 near the root of the tree, ahead of the APB registers. Over all of its registers, ``clk`` spreads by
-0.677 ns at the slow corner (sign-off).
+0.504 ns at the slow corner (sign-off).
 
 Balance your tree to the block's clock pins with this insertion delay, so that the port budgets
 below hold at your registers too. ``clk`` enters at the north edge at the die's centre line.
 Because the tree is new, a chip tree balanced to release 1.3's model must be balanced again to
 release 1.3.1's. At the slow corner the model's largest insertion delay of ``clk`` moved from
-release 1.3's 2.460 ns to 2.497 ns, 0.037 ns later, and the mean arrival at its registers from
+release 1.3's 2.460 ns to 2.324 ns, 0.136 ns earlier, and the mean arrival at its registers from
 2.221 ns to 2.106 ns, 0.115 ns earlier.
 
-The constraints limit the transition on clock paths to 0.20 ns. ``make clock-slew`` read it at every pin
-of both trees (7,310 pins) in both modes at the three corners of the release 1.3.1 run, and the run
-misses the limit on one net, ``clknet_6_22_0_fft_clk_regs``, a level-6 trunk net of the FFT register
-tree. At the slow corner five pins of that net are over: the inputs of ``clkbuf_leaf_18_fft_clk_regs``
-(324.3 ps), ``clkpin_eco22016`` (304.1 ps), ``clkbuf_leaf_33_fft_clk_regs`` (264.3 ps) and
-``clkpin_eco22017`` (264.0 ps), and the output of the net's driver ``clkbuf_6_22_0_fft_clk_regs`` (263.7
-ps). At the typical corner two are over, ``clkbuf_leaf_18_fft_clk_regs`` at 223.4 ps and
-``clkpin_eco22016`` at 200.7 ps, and at the fast corner none. The miss is the same in the functional and
-shift modes and stands open in the project's list of pending items. The register clock pins read 148.9
-ps at most at the slow corner. The table gives the worst pin of each kind, which is the same in both
-modes. With the ``sg13g2_buf_4`` drive that the constraints assume, each clock pin sees up to 36.3 ps at
-the slow corner.
+The constraints limit the transition on clock paths to 0.20 ns. ``make clock-slew`` read it at every
+pin of both trees (7,306 pins) in both modes at the three corners of the release 1.3.1 run, and every
+pin is within the limit. The worst is the input of the tree buffer ``clkbuf_leaf_96_clk_free20925``,
+at 150.4 ps at the slow corner. The table gives the worst pin of each kind, which is the same in both
+modes. With the ``sg13g2_buf_4`` drive that the constraints assume, each clock pin sees up to 36.3 ps
+at the slow corner.
 
 .. list-table:: Worst clock-path transition, ``make clock-slew``, release 1.3.1 run (ps)
    :header-rows: 1
@@ -411,13 +405,13 @@ the slow corner.
      - 22.7
      - 15.1
    * - tree buffer input
-     - 324.3
-     - 223.4
-     - 165.2
+     - 150.4
+     - 108.9
+     - 86.6
    * - tree buffer output
-     - 263.7
-     - 146.0
-     - 74.0
+     - 148.7
+     - 93.9
+     - 60.7
    * - clock gate input
      - 97.8
      - 71.4
@@ -433,23 +427,25 @@ the slow corner.
    * - register clock pin
      - 148.9
      - 90.2
-     - 55.8
+     - 57.0
    * - antenna diode
-     - 324.2
-     - 223.3
-     - 165.0
+     - 123.4
+     - 86.5
+     - 64.9
 
-The post-route stage sizes the root load of each ``clk`` branch as a 4x, 8x or 16x buffer and
-takes no size that drives the root net's pins over 0.18 ns at the slow corner (Recife-SME
-floorplan, Routing layers). In the release 1.3.1 run the FFT branch has a 4x root load, whose root
-net's pins the stage measured at 0.154 ns, and the spectrum and front branches each have an 8x one
-followed by one more 4x buffer. The stage also gives each register clock pin over 0.18 ns at the
-slow corner a 4x buffer of its own beside the register. In this run those were the clock pins of
-``u_fft.memory_enable`` and ``u_fft.stage1.out_im[9]``, at 0.246 and 0.227 ns in the stage's first
-extraction, and their two buffers (``clkpin_eco22016`` and ``clkpin_eco22017``) hang on the net that
-misses the limit above. The SRAM clock pins, at 86.9 ps, stay well within the 0.2 ns at which the
-SRAM read budget takes the macros' clock-to-output. Sign-off's own slew check, at the typical corner
-alone, reads the clock pins of the registers and passes at 90.2 ps against 150 ps.
+The post-route stage sizes the root load of each ``clk`` branch as a 4x, 8x or 16x buffer and takes no
+size that drives the root net's pins over 0.18 ns at the slow corner (Recife-SME floorplan, Routing
+layers). In the release 1.3.1 run the FFT branch has a 4x root load, whose root net's pins the stage
+measured at 0.154 ns, and the spectrum and front branches each have an 8x one followed by one more 4x
+buffer. The stage also moves each register clock pin that is over 0.18 ns at the slow corner to the
+nearest leaf net of its own branch, and sizes up each tree buffer whose pins pass 0.18 ns. In this run
+it moved two registers off the FFT trunk net ``clknet_6_22_0_fft_clk_regs``, whose clock pins read
+0.246 and 0.227 ns in its first extraction. ``u_fft.memory_enable`` now hangs on
+``clknet_leaf_174_fft_clk_regs``, 176.6 µm away, and ``u_fft.stage1.out_im[9]`` on
+``clknet_leaf_27_fft_clk_regs``, 167.0 µm away. The stage also sized the trunk's driver,
+``clkbuf_6_22_0_fft_clk_regs``, from 8x to 16x. The SRAM clock pins, at 86.9 ps, stay well within the
+0.2 ns at which the SRAM read budget takes the macros' clock-to-output. Sign-off's own slew check, at
+the typical corner alone, reads the clock pins of the registers and passes at 90.2 ps against 150 ps.
 
 Latency
 -------
@@ -520,8 +516,8 @@ the 135 MHz grade.
      - 9.0 (10.0 in shift)
 
 At 150 MHz the worst setup path of the block is a port path. It runs from ``m_ready`` to the output
-register ``m_data[26]`` and keeps +0.141 ns at the slow corner with the full 3.3 ns input budget
-(sign-off, release 1.3.1 run), and +0.881 ns at 135 MHz. Keep ``m_ready`` within its budget, since the
+register ``m_data[26]`` and keeps +0.140 ns at the slow corner with the full 3.3 ns input budget
+(sign-off, release 1.3.1 run), and +0.880 ns at 135 MHz. Keep ``m_ready`` within its budget, since the
 block has little to give on that path at 150 MHz.
 
 .. list-table:: Worst slack of the block, over the three corners (ns)
@@ -531,13 +527,13 @@ block has little to give on that path at 150 MHz.
      - Setup
      - Hold
    * - functional, 150 MHz
-     - +0.141
+     - +0.140
      - +0.023
    * - functional, 135 MHz
-     - +0.881
+     - +0.880
      - +0.023
    * - shift
-     - +2.534
+     - +2.533
      - +0.023
 
 Each grade's figures come from its own sign-off configuration in the release 1.3.1 run. The worst
@@ -560,17 +556,17 @@ output is taken at the 20 fF load.
      - Clock to output, slow
      - Clock to output, fast
    * - sample stream
-     - 0.132
-     - 1.099
-     - 0.498
-     - 3.447
+     - 0.131
+     - 1.100
+     - 0.499
+     - 3.448
      - 1.355
    * - moment stream
      - 0.529
      - 1.320
      - 0.555
-     - 3.286
-     - 1.296
+     - 3.289
+     - 1.298
    * - APB
      - 0.289
      - 0.766
@@ -578,21 +574,21 @@ output is taken at the 20 fF load.
      - 2.129
      - 0.853
    * - scan
-     - -0.491
+     - -0.496
      - 1.194
      - 0.568
-     - 3.791
-     - 1.481
+     - 3.796
+     - 1.483
 
 The largest clock to output of the moment stream is that of ``m_valid``, about 0.38 ns later than
-the latest ``m_data`` bit (``m_data[57]``, 2.909 ns at the slow corner).
+the latest ``m_data`` bit (``m_data[57]``, 2.9085 ns at the slow corner).
 
-Timed with the SDC, netlist and SPEF views, the block reads 3.4 ps more setup slack than sign-off
-in every mode (+0.144 ns at 150 MHz, +0.884 ns at 135 MHz and +2.537 ns in shift), and the project's
-SDC read with the same three corners gives the same figures. Both read sign-off's +0.023 ns of hold
-slack in every mode. The worst setup path starts at a port (``m_ready``, or ``scan_en`` in shift), so
-its budget counts from a reference register, which a three-corner session fixes for all corners and
-sign-off picks at each corner (Hand-off views).
+Timed with the SDC, netlist and SPEF views, the block reads 0.2 ps more setup slack than sign-off
+in every mode, so the figures round to sign-off's (+0.140 ns at 150 MHz, +0.880 ns at 135 MHz
+and +2.533 ns in shift), and the project's SDC read with the same three corners gives the same
+figures. Both read sign-off's +0.023 ns of hold slack in every mode. The worst setup path starts at
+a port (``m_ready``, or ``scan_en`` in shift), so its budget counts from a reference register, which
+a three-corner session fixes for all corners and sign-off picks at each corner (Hand-off views).
 
 Resets
 ------
@@ -738,12 +734,11 @@ clock, data and reset pins are tied low, so it is held in reset and is no sink o
 The cells are fixed and marked dont_touch, and scan stitching, timing repair and power recovery leave
 them alone. The flow places the 63 groups before global placement. In release 1.3, 16 of them stood
 50 to 63 µm off their grid points because of the macros, and the release 1.3.1 run did not report
-that figure again. In the release 1.3.1 run ``make spare-check`` was run by hand on the final layout
-after ``make own-checks`` had stopped, and passed. It found all 63 groups with the mix above, 630
-spare cells and 189 tie cells (1.05% of the 60,035 placed standard cells that it counts), every
-cell fixed and dont_touch, every input on its group's tie cell, every output open, and no spare
-flip-flop on a scan chain. The point of the rows
-farthest from a group centre lies 130.9 µm from it, against the 150 µm limit.
+that figure again. In the release 1.3.1 run ``make spare-check`` passed on the final layout as part
+of ``make own-checks``. It found all 63 groups with the mix above, 630 spare cells and 189 tie cells
+(1.05% of the 60,033 placed standard cells that it counts), every cell fixed and dont_touch, every
+input on its group's tie cell, every output open, and no spare flip-flop on a scan chain. The point
+of the rows farthest from a group centre lies 130.9 µm from it, against the 150 µm limit.
 
 A metal-only change works on the routed database and changes only the wiring. It takes the spare
 cells nearest the fix off their tie net, wires them into the logic, routes the changed nets again and
@@ -863,10 +858,11 @@ session that read the project's SDC with the tree built and with all three corne
 budget therefore counts from one register for all corners, the one nearest the mean at all three at
 once, while sign-off picks a register at each corner, so port paths timed with the views can read a
 few picoseconds apart from sign-off's. In the release 1.3.1 run's views ``clk`` counts from
-``u_window.in_phase.windowed[7]`` and ``apb_pclk`` from ``u_apb_regs.noise[12]``, whose clock pins
-lie within 3 ps of the mean arrival at every corner. The SDC views name the block's own pins, so
-use them with the netlist and SPEF views, for example to time the block flat inside the chip. The
-reason for each exception is given in the project's SDC file that each view names in its header.
+``u_window.in_phase.carry_row[2]`` and ``apb_pclk`` from ``u_apb_regs.noise[12]``, whose clock pins
+lie within 4 ps and 3 ps of the mean arrival at every corner. The SDC views name the block's own
+pins, so use them with the netlist and SPEF views, for example to time the block flat inside the
+chip. The reason for each exception is given in the project's SDC file that each view names in its
+header.
 
 Checking the views
 ------------------

@@ -42,4 +42,5 @@ release_1_3_working,release 1.3 freeze (32d5746),sign-off,0.112,0.000,0.053,0,0,
 release_1_3_eco_slew,release 1.3 freeze (32d5746),post-route stage,0.131,n/a,0.051,0,n/a,n/a,n/a,slew-capped branch trim (8ea21e4) on the working build 6_final.odb; round 2 extraction shown: branch means 0.058 ns apart and no root load over 0.18 ns; round 3 (aimed at 0.04 ns) fell to +0.046 setup and +0.028 hold at 0.056 ns; stopped in round 4; stage target set to 0.06 ns (db813b3)
 release_1_3,release 1.3 freeze (32d5746),sign-off,0.125,0.000,0.053,0,0,830689,59836,fresh clone of db813b3: make signoff SIGNOFF_RECORD=--record in 2 h 29 min; base 6_final.odb byte for byte the working build; post-route stage clean after one round (branch means 0.058 ns); SIGNOFF PASS recife_sme_150 28 and recife_sme 28 (lock n/a in the clone; LOCK PASS in the working tree); 55.77 mW at 150 MHz and 50.23 mW at 135 MHz (setup +0.865 ns); every own check passed (clock slew 177.2 ps); views 55/55; --release of 5f0e4d9 on the same build SIGNOFF PASS recife_sme_150 30
 release_1_3_1_first,sample port repair (634bbd5),post-route stage,0.150,n/a,0.023,0,n/a,n/a,n/a,make signoff SIGNOFF_RECORD=--record in the working tree; flow 79 min; post-route stage clean after one round (setup and hold from its extraction); both grades' sign-off failed clocks on one register clock pin (155.23 ps against 150 ps at typical) and was stopped
-release_1_3_1,sample port repair (634bbd5) with the post-route stage of 935caa7,sign-off,0.141,0.000,0.023,0,0,835457,60077,make eco and make signoff-lines SIGNOFF_RECORD=--record on the same base 6_final.odb; SIGNOFF PASS recife_sme_150 29 and recife_sme 29; 56.04 mW at 150 MHz and 50.47 mW at 135 MHz (setup +0.881 ns); make clock-slew FAIL (324.3 ps on one FFT trunk net); rc-correlation open (-0.13% and +212 ps on base 6_final.odb); stage margins -156 -48 -218 -206 ps; views 55/55; pin table PASS
+release_1_3_1_second,sample port repair (634bbd5) with the post-route stage of 935caa7,sign-off,0.141,0.000,0.023,0,0,835457,60077,make eco and make signoff-lines SIGNOFF_RECORD=--record on the same base 6_final.odb; SIGNOFF PASS recife_sme_150 29 and recife_sme 29; 56.04 mW at 150 MHz and 50.47 mW at 135 MHz (setup +0.881 ns); make clock-slew FAIL (324.3 ps on one FFT trunk net); rc-correlation open (-0.13% and +212 ps on base 6_final.odb); stage margins -156 -48 -218 -206 ps; views 55/55; pin table PASS
+release_1_3_1,sample port repair (634bbd5) with the post-route stage of 3970e12,sign-off,0.140,0.000,0.023,0,0,835428,60071,make eco ECO_VARIANT=final2 on the same base 6_final.odb (two register clock pins moved to leaf nets; FFT trunk driver sized to 16x); folders renamed final; make signoff-lines SIGNOFF_RECORD=--record: SIGNOFF PASS recife_sme_150 29 and recife_sme 29; 56.03 mW at 150 MHz and 50.46 mW at 135 MHz (setup +0.880 ns); every own check passed (clock slew 150.4 ps); rc-correlation open (-0.13% and +212 ps on base 6_final.odb)

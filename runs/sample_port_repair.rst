@@ -190,10 +190,102 @@ beside the registers at (219, 903) and (522, 616). The net carries 313 fF of wir
 The new buffers took the registers' pins out of sign-off's view (its ``clocks`` check reads register
 clock pins at the typical corner, 90.2 ps now) but left the trunk as long as before. The second
 buffer's input reads 304.1 ps, where the register's pin had read 0.246 ns in the stage's first
-extraction, since the rerouted net runs longer. The miss is listed in ``tb/pending``. 3970e12 moves
-such a register pin to the nearest leaf net of its branch instead and sizes up any tree buffer whose
-pins pass 0.18 ns at the slow corner; a trial session on ``base/6_final.odb`` with sign-off's
-parasitics moved the two registers 177 and 167 µm to leaf nets and sized the trunk driver to 16x.
+extraction, since the rerouted net runs longer. 3970e12 moves such a register pin to the nearest
+leaf net of its branch instead and sizes up any tree buffer whose pins pass 0.18 ns at the slow
+corner. A trial session on ``base/6_final.odb`` with sign-off's parasitics of that database moved the
+two registers 177 and 167 µm to leaf nets and sized the trunk driver to 16x.
+
+Third post-route stage and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 3970e12, ``make eco ECO_VARIANT=final2`` ran on the same ``base/6_final.odb`` beside the second
+run's last steps (20 min with report and GDS). Its first extraction found the two register pins and
+the trunk driver, and the stage was clean after one round::
+
+   eco: clock buffer clkbuf_6_22_0_fft_clk_regs (sg13g2_buf_8) drives its pins at 0.246 ns (cap 0.18 ns)
+   eco: round 1, 2 register clock pins and 1 tree nets over 0.18 ns
+   eco: clock pin u_fft.memory_enable$_DFF_PN0_/CLK moved from clknet_6_22_0_fft_clk_regs to clknet_leaf_174_fft_clk_regs, 176.6 um away
+   eco: clock pin u_fft.stage1.out_im[9]$_DFF_P_/CLK moved from clknet_6_22_0_fft_clk_regs to clknet_leaf_27_fft_clk_regs, 167.0 um away
+   eco: round 2 extracted, setup 0.149 ns, hold 0.023 ns, 0 slew or capacitance misses
+   eco: round 2, branch means 0.046 ns apart (target 0.06 ns), 0 root loads over the slew cap
+   eco: round 2, least SRAM lead 0.659 ns (target 0.62 ns)
+   eco: round 2, 0 register clock pins and 0 tree nets over 0.18 ns
+   eco: clean after 1 rounds of repair
+
+The second run's ``final`` folders (results, logs, reports) were renamed ``final_935caa7`` and the new
+variant's ``final``, so that both configurations and the own checks read it under the default name;
+``make signoff`` at 3970e12 builds the same database in ``final`` directly. ``make signoff-lines
+SIGNOFF_RECORD=--record`` then ran (00:50, both sign-offs 47 min, own checks, correlation, margins and views 30 min):
+
+.. code-block:: text
+
+   135: SIGNOFF PASS recife_sme: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   135: xcheck: PASS
+   135: signoff: every step passed
+   150: SIGNOFF PASS recife_sme_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   150: scan_shift: PASS
+   150: idle_power: idle 8.931 mW against full load 77.851 mW: 11.5% (limit 15%)
+   150: clock_slew: PASS
+   150: tm2_spacing: PASS, 0 violations
+   150: current_density: PASS
+   150: spare_check: PASS
+   150: clock_report: CHECK branch_balance: PASS 0.046 (limit 0.08 ns)
+   150: clock_report: CHECK branch_balance: PASS 0.044 (limit 0.08 ns)
+   150: CHECK wire_cap: PASS -0.13% (limit 5%)
+   150: CHECK setup_slack: FAIL +212 ps (limit 150 ps)
+   150: rc_correlation: OPEN, listed in tb/pending
+   150: CHECK margin_synth: PASS -156 ps from sign-off (window -300 to 0 ps)
+   150: CHECK margin_place: PASS -48 ps from sign-off (window -300 to 0 ps)
+   150: CHECK margin_cts: PASS -217 ps from sign-off (window -300 to 0 ps)
+   150: CHECK margin_grt: PASS -206 ps from sign-off (window -300 to 0 ps)
+   150: views-check: 55 passed, 0 failed
+   150: pin_table: PASS .../build/views/recife_sme.lef against .../tests/cases/pins_release_1_2.csv
+   150: signoff: every step passed
+   signoff: every step passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 150 MHz configuration
+     - 135 MHz configuration
+   * - setup slack, func, slow corner
+     - +0.140 ns (``m_ready`` to ``u_moment_stream.m_data[26]``)
+     - +0.880 ns
+   * - setup slack, shift, slow corner
+     - +2.533 ns
+     - +2.533 ns
+   * - hold slack, fast corner, both modes
+     - +0.023 ns (``u_sample_in.smp_data[6]`` to a whitener scan input)
+     - +0.023 ns
+   * - ``power_mw`` (workload)
+     - 56.03 mW
+     - 50.46 mW
+   * - ``cell_area_um2``, placed cells, registers
+     - 835,428 µm², 60,071, 4,971
+     - the same
+   * - wire length, vias
+     - 2,224,327 µm, 377,871
+     - the same
+   * - static IR drop
+     - 0.038% (0.453 mV)
+     - 0.034% (0.408 mV)
+   * - clock-pin slew, typical corner
+     - 90.2 ps
+     - 90.2 ps
+   * - ``clk`` at the slow corner: mean arrival; skew over all registers; port-register skew in
+       func (limit 0.5 ns) and in shift (limit 1.2 ns)
+     - 2.106 ns, 0.504 ns, 0.216 ns, 0.256 ns
+     - the same
+
+``make clock-slew`` read 7,306 pins in both modes at the three corners, 150.4 ps at worst at the slow
+corner (a tree buffer input), against 324.3 ps in the second run. Grid current density is 18.4% of
+the Metal1 limit at worst, and the spare check counted 630 spare cells among 60,033 placed standard
+cells (1.05%, 130.9 µm at worst, ``REVISION`` wired to 0x13). ``make clock-lead`` put the SRAMs 0.659
+to 0.795 ns ahead of their read registers at the slow corner and 0.266 to 0.322 ns at the fast one.
+The layer RC correlation is that of the routed database, which the post-route stage does not
+change, so it reads as in the second run. The stage margins read -156, -48, -217 and -206 ps from
+sign-off's +0.140 ns, all inside the window. ``tb/pending`` lists only ``rc_correlation``.
 
 
 Layer RC correlation
@@ -233,8 +325,8 @@ Not run or not checked
   report whose ``parasitics`` check was marked failed: both failed as they must), as did the
   tb/pending rule of ``make rc-correlation`` (a listed miss reads open, an unreadable input and a
   listed check that passes fail).
-* The change of 3970e12 ran only as a trial session on ``base/6_final.odb``; no post-route stage,
-  sign-off or own check ran with it here.
+* The second run's layout (935caa7) has the sign-off and own checks above but is not the release;
+  the release is the third run's layout (3970e12).
 * The s_ready repair is checked at the sample port's unit bench. The locked top-level bench passes
   on it, but none of its runs offers sample 255 after an idle cycle or a discarded run while no
   bank is free. The new unit cases drop ``bank_ready`` at sample 128, and try neither

@@ -10,20 +10,19 @@ macros.
 
 ![Routed layout of release 1.3.1: cell density with Metal5 and TopMetal1 (release 1.3.1 run)](runs/layout_routed.png)
 
-**Status: release 1.3.1 passes sign-off at both grades; two items open.** Main holds
+**Status: release 1.3.1 passes sign-off at both grades; one item open.** Main holds
 release 1.3.1, release 1.3 with the sample port repaired: `s_ready` now waits for a free corner-turn
 bank only before a sample 0, and no longer falls before a sample 255 that follows an idle cycle or
 during a discarded run (Recife-SME interface, Sample stream). The block was laid out again from the
 repaired RTL on release 1.3's outline, pins and grid, at 150 MHz (6.667 ns), and the same layout is
-judged for the 135 MHz grade. `make signoff SIGNOFF_RECORD=--record` ran on 634bbd5; after its
-sign-off failed the clock-pin slew on one register, the post-route stage was extended (935caa7) and
-`make eco` and `make signoff-lines SIGNOFF_RECORD=--record` ran again on the same flow databases,
-ending with `SIGNOFF PASS recife_sme_150: 29 passed` and `SIGNOFF PASS recife_sme: 29 passed`
-(run record "Sample port repair"). Two of the project's own figures miss and are listed in `tb/pending` with their causes. The
-layer RC correlation, now judged on the routed database before post-route repair, misses on slack by
-62 ps (212 ps against 150 ps). `make clock-slew` finds five pins of one trunk net of the FFT clock
-tree over the constraints' 0.20 ns at the slow corner (324.3 ps at worst), a net that the extended
-post-route stage left long; sign-off's own clock-pin check passes. `REVISION` still reads 0x13, so software cannot tell
+judged for the 135 MHz grade. `make signoff SIGNOFF_RECORD=--record` ran on 634bbd5, and the
+post-route stage was then mended twice on the same flow databases, for the clock-pin slew of two
+registers on a long trunk net of the FFT tree (935caa7, 3970e12). At 3970e12, `make eco` and
+`make signoff-lines SIGNOFF_RECORD=--record` ended with `SIGNOFF PASS recife_sme_150: 29 passed` and
+`SIGNOFF PASS recife_sme: 29 passed`, and every one of the project's own checks passed but one (run
+record "Sample port repair"). The layer RC correlation, now judged on the routed database before
+post-route repair, misses on slack by 62 ps (212 ps against 150 ps); the miss is listed in
+`tb/pending` with its cause. `REVISION` still reads 0x13, so software cannot tell
 release 1.3.1 from release 1.3.
 
 Release 1.3, the release before, is a 150 MHz grade of release 1.2's function on a new base layout
@@ -57,7 +56,7 @@ review, E5).
 ## Targets and results
 
 **Release 1.3.1 figures, from the release 1.3.1 run** (run record "Sample port repair": the flow of
-634bbd5, then the post-route stage and both sign-off lines of 935caa7 on the same flow databases).
+634bbd5, then the post-route stage and both sign-off lines of 3970e12 on the same flow databases).
 Each is of the one release 1.3.1 layout. Release 1.3's figures are in its run record and at its
 commit.
 
@@ -70,42 +69,39 @@ commit.
 | coverage | 90% of lines and branches | 99.81% of lines, 99.83% of branches; the `REVISION` read (`rtl/apb_regs.sv` lines 201 and 202) is not reached, since the locked testbench never reads 0x050 (the `apb_regs` unit bench does) | release 1.3.1 run, both sign-off configurations |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors `rtl/fft64.sv` line 76, `rtl/moment.sv` line 439) | same |
 | equivalence | every register of the layout against the RTL | `equiv` and `rtl` pass | same |
-| setup, slow corner, 150 MHz | no negative slack | +0.141 ns (func, `m_ready` to `m_data[26]`), +2.534 ns (shift, 25 MHz) | same, `recife_sme_150` |
-| setup, slow corner, 135 MHz | no negative slack | +0.881 ns (func) | same, `recife_sme` |
+| setup, slow corner, 150 MHz | no negative slack | +0.140 ns (func, `m_ready` to `m_data[26]`), +2.533 ns (shift, 25 MHz) | same, `recife_sme_150` |
+| setup, slow corner, 135 MHz | no negative slack | +0.880 ns (func) | same, `recife_sme` |
 | hold, all corners and modes | no negative slack | +0.023 ns (fast corner, `u_sample_in.smp_data[6]` to a whitener scan input) | same, both |
 | DRC, LVS | no marker | clean; density rules not checked by sign-off, no metal fill drawn, SRAMs checked as black boxes | same |
 | static IR drop | 3% per rail, shared with the chip | 0.038% (0.453 mV) at 150 MHz, 0.034% at 135 MHz, *estimate*: typical-corner workload power, ideal feed points | same |
 | die, pins, pin order | release 1.2's exactly | 1,756.80 × 1,254.96 µm; 208 pins and 276 shapes equal to release 1.2's abstract, in the same order on each edge | same, `make pin-table-check` |
-| power at 150 MHz (goal) | at most 65.5 mW (`power_mw`) | 56.04 mW | same, `recife_sme_150` goal |
-| power at 135 MHz (goal) | at most 59.0 mW (`power_mw`) | 50.47 mW | same, `recife_sme` goal |
-| standard-cell area (goal) | at most 870,000 µm², spare cells included (`cell_area_um2`) | 835,457 µm² | same, both goals |
-| spare cells | about 1%, no point of the rows farther than 150 µm from a group | 63 groups, 630 cells, 1.05% of 60,035 placed standard cells; 130.9 µm at worst | same, `make spare-check` |
+| power at 150 MHz (goal) | at most 65.5 mW (`power_mw`) | 56.03 mW | same, `recife_sme_150` goal |
+| power at 135 MHz (goal) | at most 59.0 mW (`power_mw`) | 50.46 mW | same, `recife_sme` goal |
+| standard-cell area (goal) | at most 870,000 µm², spare cells included (`cell_area_um2`) | 835,428 µm² | same, both goals |
+| spare cells | about 1%, no point of the rows farther than 150 µm from a group | 63 groups, 630 cells, 1.05% of 60,033 placed standard cells; 130.9 µm at worst | same, `make spare-check` |
 | revision field | tells release 1.3 from 1.2, set by metal | `REVISION` = 0x13, as in release 1.3; 8 tie pairs adjacent, one cell of each wired | same, `make spare-check` |
 | scan chains | eight, shifting | eight chains shift 128 bits each, no mismatch, at 669, 669, 669, 672, 671, 669, 670 and 282 flops | same, `make scan-shift` |
 | clock-pin slew, typical corner | 150 ps (sign-off) | 90.2 ps | same, `clocks` |
-| clock-path transition | 0.20 ns at every tree pin (SDC) | **misses**: five pins over 0.20 ns at the slow corner (324.3 ps at `clkbuf_leaf_18_fft_clk_regs/A`) and two at typical (223.4 ps), all on one level-6 trunk net of the FFT tree; open in `tb/pending` | same, `make clock-slew` |
-| clock branch balance (plan) | branch means of `clk` within 0.08 ns | 0.047 ns at slow, 0.044 ns at fast | same, `make clock-lead` |
-| SRAM clock lead (plan) | 0.6 ns at slow, 0.2 ns at every corner | 0.666 ns at slow, 0.266 ns at fast, at least | same |
+| clock-path transition | 0.20 ns at every tree pin (SDC) | 150.4 ps at worst (slow corner, a tree buffer input); the first two forms of the post-route stage had left up to 324.3 ps on one FFT trunk net | same, `make clock-slew` |
+| clock branch balance (plan) | branch means of `clk` within 0.08 ns | 0.046 ns at slow, 0.044 ns at fast | same, `make clock-lead` |
+| SRAM clock lead (plan) | 0.6 ns at slow, 0.2 ns at every corner | 0.659 ns at slow, 0.266 ns at fast, at least | same |
 | four-state reset | no unknown control output after reset | 555 samples, none unknown | same, `make xcheck` |
 | TopMetal2 | none drawn | none | same, `make tm2-spacing` |
-| grid current density | kit's DC limits | 17.7% of the Metal1 limit at worst, *estimate*: typical-corner currents | same, `make current-density` |
-| idle standard-cell power | 15% of full load at most | 11.5% (8.93 of 77.86 mW) at 150 MHz, *estimate*: typical corner | same, `make idle-power` |
+| grid current density | kit's DC limits | 18.4% of the Metal1 limit at worst, *estimate*: typical-corner currents | same, `make current-density` |
+| idle standard-cell power | 15% of full load at most | 11.5% (8.93 of 77.85 mW) at 150 MHz, *estimate*: typical corner | same, `make idle-power` |
 | layer RC correlation | capacitance within 5%, slack within 150 ps, both at global route against the routed database's extraction | -0.13% and +212 ps: the slack **misses** by 62 ps, open in `tb/pending` (cause: short Metal2 and Metal3 nets of 1x drivers on the whitener's worst path carry more coupling than the fitted layer RC gives); release 1.1's fit kept | same, `make rc-correlation` on `base/6_final.odb` |
-| stage margins | each stage at or below sign-off, within 300 ps | -156, -48, -218 and -206 ps (synthesis, placement, tree, global route), with release 1.3's margins -2.05, -0.15, -0.17 and +0.09 ns, not derived again | same, `make stage-margins` |
+| stage margins | each stage at or below sign-off, within 300 ps | -156, -48, -217 and -206 ps (synthesis, placement, tree, global route), with release 1.3's margins -2.05, -0.15, -0.17 and +0.09 ns, not derived again | same, `make stage-margins` |
 | hand-off views | each checked against the database | 55 of 55 checks pass, the 135 MHz functional constraints view included | same, `make views-check` |
 
 The timing figures of sign-off rest on the kit's SRAM Liberty views at each corner.
 
-What release 1.3.1 leaves open, unchecked or thin: the layer RC correlation's slack misses, and
-`make clock-slew` finds one trunk net of the FFT tree over 0.20 ns at its far pins (above). Because
-`make clock-slew` failed, `make own-checks` stopped before its TopMetal2, current-density and
-spare-cell checks, which then ran by hand on the same database and passed.
+What release 1.3.1 leaves open, unchecked or thin: the layer RC correlation's slack misses (above).
 `REVISION` reads 0x13 in release 1.3 and in release 1.3.1, so software cannot tell them apart; a
 metal-only change of the revision ties could set a new value. Sign-off checks no density and no
 metal fill is drawn, DRC and LVS see the SRAMs as black boxes, and IR drop, idle power and grid
 current density rest on the typical corner. The locked testbench never reads `REVISION`, so its
 read is covered only by the `apb_regs` unit bench. At 150 MHz the path from `m_ready` into the 64
-`m_data` registers holds the worst setup slack (+0.141 ns). Hold keeps +0.023 ns at the fast corner,
+`m_data` registers holds the worst setup slack (+0.140 ns). Hold keeps +0.023 ns at the fast corner,
 30 ps less than release 1.3. The unit bench's new cases hold `bank_ready` low from sample 128 and
 do not try `bank_ready` falling near the final `s_last`, or `marker_room` low together with no bank
 free.
@@ -124,7 +120,7 @@ repair, so the routed block holds 58,179 cells against 63,581 in release 1.0, an
 | 1.1 | 12d10cc (flow and scripts); documents and run records follow it | `git checkout 12d10cc`, then `make signoff` | `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults`; `--release`: `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` | "Release 1.1" | clock tree rooted at the registers' centre with 4x leaves and 8x levels, branches and SRAM leads trimmed after routing; shared tie cells; power recovery after each repair; layer capacitance fitted on long nets; goals of 59.0 mW and 855,000 µm²; the plan's clock budgets judged by `make clock-lead`; open items in `tb/pending` |
 | 1.2 | 00cd8a8 | `git checkout 00cd8a8`, then `make signoff` | `SIGNOFF PASS recife_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults` (release 1.1's layout) and `SIGNOFF PASS recife_sme_eco: 31 passed; not applicable: rebuilt, levels, faults` (the ECO); `--release` of the ECO: `SIGNOFF PASS recife_sme_eco: 31 passed; not applicable: rebuilt, levels, faults` | "Release 1.2" | window code 3 selects a rectangular window at half gain and `STATUS` bit 2 reads 0, by a functional ECO on release 1.1's layout (`eco/` at 00cd8a8); ECO sign-off configuration with a `[frozen]` table; release 1.1's checks and the ECO's run side by side in `make signoff` |
 | 1.3 | db813b3 (flow and scripts); records and documents follow it | `git checkout db813b3`, then `make signoff` (the release run added `SIGNOFF_RECORD=--record`) | `SIGNOFF PASS recife_sme_150: 28 passed` and `SIGNOFF PASS recife_sme: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (150 and 135 MHz on one layout); `--release` of the 150 MHz grade: `SIGNOFF PASS recife_sme_150: 30 passed; not applicable: frozen, rebuilt, levels, faults` | "Release 1.3" | 150 MHz grade on a new all-layer layout, judged at 135 MHz too; 63 spare-cell groups; metal-set `REVISION` register at 0x050; slew-capped post-route branch trim; stage margins derived anew |
-| 1.3.1 | 935caa7 (flow and scripts; the inputs of its flow stages before the post-route stage equal those of 634bbd5, on which the flow databases were built); records and documents follow it | `git checkout 935caa7`, then `make signoff` | `SIGNOFF PASS recife_sme_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and `SIGNOFF PASS recife_sme: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (150 and 135 MHz on one layout); `make signoff` ends `failed: own-checks` on `make clock-slew`; `rc_correlation` and `clock_slew` open in `tb/pending` | "Sample port repair" | `s_ready` waits for a bank only before a sample 0; a new layout from that RTL; a 4x buffer beside each register clock pin over 0.18 ns after routing; the layer RC correlation judged on the routed database before post-route repair; stage margins of release 1.3 judged on a new run |
+| 1.3.1 | 3970e12 (flow and scripts; the inputs of its flow stages before the post-route stage equal those of 634bbd5, on which the flow databases were built); records and documents follow it | `git checkout 3970e12`, then `make signoff` | `SIGNOFF PASS recife_sme_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and `SIGNOFF PASS recife_sme: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (150 and 135 MHz on one layout); `rc_correlation` open in `tb/pending` | "Sample port repair" | `s_ready` waits for a bank only before a sample 0; a new layout from that RTL; after routing, a register clock pin over 0.18 ns moves to a leaf net and a slow tree buffer is sized up; the layer RC correlation judged on the routed database before post-route repair; stage margins of release 1.3 judged on a new run |
 
 Main builds release 1.3.1. Each signed-off release is built from its own commit with the command in
 its row. No script or patch of an earlier ECO or metal change is left that the release 1.3.1 layout
@@ -148,31 +144,27 @@ ran again and passed with release 1.3's figures.
 `make signoff SIGNOFF_RECORD=--record` on 634bbd5 built the layout with the Makefile's defaults (flow
 79 min). Its first post-route stage was clean, but both grades' sign-off then failed `clocks` on one
 register clock pin, `u_fft.memory_enable`, at 155.2 ps against 150 ps at the typical corner. It and
-one more register hang on a level-6 trunk net of the FFT tree, 200 to 250 µm from its driver. The
-post-route stage now gives each register clock pin over 0.18 ns at the slow corner a 4x buffer beside
-it (935caa7), and `make eco` and `make signoff-lines SIGNOFF_RECORD=--record` ran again on the same
+`u_fft.stage1.out_im[9]` hang on `clknet_6_22_0_fft_clk_regs`, a level-6 trunk net of the FFT tree
+that runs 300 µm each way from its 8x driver with 313 fF of wire. A first mend (935caa7) gave each
+such pin a 4x buffer beside its register; both sign-offs then passed, but `make clock-slew` read five
+pins of the same trunk over the constraints' 0.20 ns at the slow corner, 324.3 ps at worst, since
+the trunk stayed as long as before. The post-route stage of 3970e12 moves such a register pin to the
+nearest leaf net of its branch with room (177 and 167 µm away here) and sizes up any tree buffer
+whose pins pass 0.18 ns at the slow corner (the trunk's driver to 16x). `make eco` (into a variant of
+its own, then renamed `final`) and `make signoff-lines SIGNOFF_RECORD=--record` then ran on the same
 flow databases:
 
 ```
 135: SIGNOFF PASS recife_sme: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 135: signoff: every step passed
 150: SIGNOFF PASS recife_sme_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-150: clock_slew: FAIL 4 corner and mode pairs over the limit
+150: clock_slew: PASS
 150: CHECK setup_slack: FAIL +212 ps (limit 150 ps)
 150: rc_correlation: OPEN, listed in tb/pending
 150: views-check: 55 passed, 0 failed
-150: signoff: failed: own-checks
-signoff: failed, see the lines above that start 150: signoff: failed or 135: signoff: failed
+150: signoff: every step passed
+signoff: every step passed
 ```
-
-`make clock-slew` then read five pins of the FFT tree's trunk net `clknet_6_22_0_fft_clk_regs` over
-the constraints' 0.20 ns at the slow corner, 324.3 ps at worst at a leaf buffer's input. The net runs
-300 µm each way from its 8x driver with 313 fF of wire, and the two buffers that the extended stage
-hung on it for the registers kept it as long as before, although sign-off's check of the register
-clock pins now reads 90.2 ps. The miss stands in `tb/pending`. The post-route stage of 3970e12 moves
-such a register pin to the nearest leaf net of its branch instead and sizes up a tree buffer whose
-pins pass 0.18 ns; it ran only as a trial session on `base/6_final.odb` (run record "Sample port
-repair", The clock-slew miss).
 
 The layer RC correlation now compares the global route estimate with sign-off's own extraction and
 timing of `base/6_final.odb`, the routed database before post-route repair (`make signoff-routed`).
@@ -186,21 +178,22 @@ repair's database, release 1.3 had read -71 ps; like for like it was 414 ps apar
 
 The stage margins stay release 1.3's (-2.05, -0.15, -0.17 and +0.09 ns) and were judged on this run,
 which they were not derived from. Every stage lands inside the 300 ps window under sign-off's
-+0.141 ns: synthesis at -156 ps, placement at -48 ps, the clock tree at -218 ps and global route at
++0.140 ns: synthesis at -156 ps, placement at -48 ps, the clock tree at -217 ps and global route at
 -206 ps. Placement lies closest to sign-off, 48 ps under it.
 
 | Figure | Release 1.3 | Release 1.3.1 |
 |---|---|---|
-| setup, slow corner, func | +0.125 ns at 6.667 ns; +0.865 ns at 7.407 ns | +0.141 ns at 6.667 ns; +0.881 ns at 7.407 ns |
-| setup, shift at 25 MHz | +2.782 ns | +2.534 ns |
+| setup, slow corner, func | +0.125 ns at 6.667 ns; +0.865 ns at 7.407 ns | +0.140 ns at 6.667 ns; +0.880 ns at 7.407 ns |
+| setup, shift at 25 MHz | +2.782 ns | +2.533 ns |
 | hold, fast corner | +0.053 ns | +0.023 ns |
-| `power_mw` | 55.77 at 150 MHz, 50.23 at 135 MHz | 56.04 at 150 MHz, 50.47 at 135 MHz |
-| `cell_area_um2`, placed cells | 830,689 µm², 59,836 | 835,457 µm², 60,077 |
-| wire length, vias | 2,179,013 µm, 376,509 | 2,224,501 µm, 377,893 |
-| `clk` mean arrival at slow, skew over all registers | 2.221 ns, 0.548 ns | 2.106 ns, 0.677 ns |
+| `power_mw` | 55.77 at 150 MHz, 50.23 at 135 MHz | 56.03 at 150 MHz, 50.46 at 135 MHz |
+| `cell_area_um2`, placed cells | 830,689 µm², 59,836 | 835,428 µm², 60,071 |
+| wire length, vias | 2,179,013 µm, 376,509 | 2,224,327 µm, 377,871 |
+| `clk` mean arrival at slow, skew over all registers | 2.221 ns, 0.548 ns | 2.106 ns, 0.504 ns |
+| clock-path transition, slow corner (`make clock-slew`) | 177.2 ps | 150.4 ps |
 | clock-pin slew, typical corner | 81.3 ps | 90.2 ps |
 | layer RC correlation, capacitance and slack | +0.43% and -71 ps against the post-route repair's database | -0.13% and +212 ps against the routed database before it (open) |
-| run time, seven threads | 62 min flow, 24 min post-route stage with report and GDS, 31 min both sign-offs, 32 min own checks and views | 79 min flow, 33 min post-route stage with report and GDS, 56 min both sign-offs, 23 min own checks, correlation, margins and views |
+| run time, seven threads | 62 min flow, 24 min post-route stage with report and GDS, 31 min both sign-offs, 32 min own checks and views | 79 min flow, 20 min for the last post-route stage with report and GDS, 47 min both sign-offs side by side, 30 min own checks, correlation, margins and views |
 
 ### Release 1.3
 
@@ -417,17 +410,18 @@ installed (`$PDK_ROOT`); nothing of it is copied into the repository.
 The test command is `.ci/run`, which installs what the machine lacks and runs `make ci` with the
 Makefile's defaults. From a fresh clone of de2d693 with an empty home folder it passed in 19 min 47 s,
 alone on 15 cores, with the eight flow threads and sign-off jobs that were the defaults then. From a
-fresh clone of 908d9a0, with an empty home folder and held to a single CPU beside other runs, it
-passed in about 41 minutes; its time on seven free CPUs has not been measured. Release 1.2 added the
-ECO configuration's `lock,design,bench` and the patched unit benches (4 min 21 s of a fresh clone);
-from a fresh clone of c90a22d with an empty home folder, on CPUs 7-14 beside the release checks, it
-passed in 30 min 6 s. From release 1.3 on, `make ci` runs the 135 MHz configuration's `lock,design`
-in place of those two steps, and its flow line overlaps the fault cases with placement and the early
-sign-off with the placed checks. From a fresh clone of db813b3 with an empty home folder, pinned to
-the eight CPUs 7-14 beside the release run's flow, it passed in 15 min 3 s, and from a fresh clone of
-54f6a50 with an empty home folder, alone on the 15 cores, in 15 min 29 s. From a fresh clone of
-935caa7 (release 1.3.1's flow and scripts) with an empty home folder and a bare environment, pinned to
-CPUs 7-14 with `FLOW_CPUS=7-13` beside the post-route stage on CPUs 0-6, it passed in 23 min 50 s.
+fresh clone of 908d9a0, with an empty home folder and held to a single CPU beside other runs, it passed
+in about 41 minutes; its time on seven free CPUs has not been measured. Release 1.2 added the ECO
+configuration's `lock,design,bench` and the patched unit benches (4 min 21 s of a fresh clone); from a
+fresh clone of c90a22d with an empty home folder, on CPUs 7-14 beside the release checks, it passed in
+30 min 6 s. From release 1.3 on, `make ci` runs the 135 MHz configuration's `lock,design` in place of
+those two steps, and its flow line overlaps the fault cases with placement and the early sign-off with
+the placed checks. From a fresh clone of db813b3 with an empty home folder, pinned to the eight CPUs
+7-14 beside the release run's flow, it passed in 15 min 3 s, and from a fresh clone of 54f6a50 with an
+empty home folder, alone on the 15 cores, in 15 min 29 s. From a fresh clone of 935caa7 (release 1.3.1's
+flow stages and scripts, less the last post-route change, which CI does not run) with an empty home
+folder and a bare environment, pinned to CPUs 7-14 with `FLOW_CPUS=7-13` beside the post-route stage on
+CPUs 0-6, it passed in 23 min 50 s.
 
 The flow runs `NUM_CORES` threads on the CPUs `FLOW_CPUS`, 7 on 0-6 by default, and sign-off
 `SIGNOFF_CORES` jobs, 7 by default. Keep these defaults for `make signoff`, since a layout repeats
