@@ -320,11 +320,12 @@ Not run or not checked
 
 * The layout run was made in the working tree, with ``build/`` emptied first, not in a fresh clone.
   The first post-route stage's layout had only the part of its sign-off listed above. No
-  ``--release`` run and no ``make faults`` ran on this build; the new correlation fault cases ran by
-  hand on it (a report that read ``base/6_final.odb`` named with the post-route database, and a
-  report whose ``parasitics`` check was marked failed: both failed as they must), as did the
-  tb/pending rule of ``make rc-correlation`` (a listed miss reads open, an unreadable input and a
-  listed check that passes fail).
+  ``--release`` run was made. On the third run's build, ``make faults FLOW_CPUS=0-6
+  CORRELATION_CPUS=4-6`` ran every fault target in 28 min and ended ``faults: every target passed``,
+  with the two new correlation cases (the routed report named with the post-route repair's database,
+  and a copy of it whose ``parasitics`` check is marked failed). The tb/pending rule of ``make
+  rc-correlation`` (a listed miss reads open, an unreadable input and a listed check that passes
+  fail) was tried by hand in a scratch makefile, not as a fault target.
 * The second run's layout (935caa7) has the sign-off and own checks above but is not the release;
   the release is the third run's layout (3970e12).
 * The s_ready repair is checked at the sample port's unit bench. The locked top-level bench passes
@@ -337,3 +338,10 @@ Not run or not checked
 * ``REVISION`` reads 0x13 as in release 1.3.
 * Density is not checked by sign-off and no metal fill is drawn; the SRAMs are black boxes in DRC
   and LVS. IR drop, idle power and current density are typical-corner estimates.
+
+CI
+--
+
+``.ci/run`` passed from a fresh clone of 935caa7 with an empty home folder and a bare environment,
+pinned to CPUs 7-14 (``FLOW_CPUS=7-13``) beside the second post-route stage, in 23 min 50 s, and from
+a fresh clone of d0c5fa3 the same way beside ``make faults``, in 20 min 7 s.

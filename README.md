@@ -176,6 +176,11 @@ needs an estimate that sees the local wiring density and another layout run, so 
 `tb/pending` and `make rc-correlation` reports it as open. Judged as before, against the post-route
 repair's database, release 1.3 had read -71 ps; like for like it was 414 ps apart.
 
+On the same build, `make faults FLOW_CPUS=0-6 CORRELATION_CPUS=4-6` ran every fault target in 28 min
+and ended `faults: every target passed`, the two new correlation cases included: the routed report
+named with the post-route repair's database, and a copy of it whose `parasitics` check is marked
+failed. No `--release` run was made on this build.
+
 The stage margins stay release 1.3's (-2.05, -0.15, -0.17 and +0.09 ns) and were judged on this run,
 which they were not derived from. Every stage lands inside the 300 ps window under sign-off's
 +0.140 ns: synthesis at -156 ps, placement at -48 ps, the clock tree at -217 ps and global route at
@@ -421,7 +426,8 @@ the placed checks. From a fresh clone of db813b3 with an empty home folder, pinn
 empty home folder, alone on the 15 cores, in 15 min 29 s. From a fresh clone of 935caa7 (release 1.3.1's
 flow stages and scripts, less the last post-route change, which CI does not run) with an empty home
 folder and a bare environment, pinned to CPUs 7-14 with `FLOW_CPUS=7-13` beside the post-route stage on
-CPUs 0-6, it passed in 23 min 50 s.
+CPUs 0-6, it passed in 23 min 50 s, and from a fresh clone of d0c5fa3 (release 1.3.1's records), the
+same way beside `make faults` on CPUs 0-6, in 20 min 7 s.
 
 The flow runs `NUM_CORES` threads on the CPUs `FLOW_CPUS`, 7 on 0-6 by default, and sign-off
 `SIGNOFF_CORES` jobs, 7 by default. Keep these defaults for `make signoff`, since a layout repeats
